@@ -189,6 +189,9 @@ The port budgets count from the registers' mean arrival, and sign-off holds
 the port registers to within 5% of the period of it. After the tree, a port
 register more than 20 ps late is moved to a new leaf buffer on the net one
 level up, and one more than 20 ps early to a new leaf buffer below its own.
+The new buffers change the mean and the load on the old leaves, so each
+move is timed again and undone where its registers end up no nearer the
+mean than before.
 
 The constraints are read again once the tree is built, because every port
 budget counts from the registers' mean clock arrival. Repair after the tree

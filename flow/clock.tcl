@@ -254,7 +254,7 @@ proc insert_clock_delay {sinks master name location} {
 # holds the port registers to within 5% of the period of it. Registers found
 # from a port through buffers alone that the tree left more than LIMIT ps
 # late get a sibling leaf buffer of their own, and early ones a leaf buffer
-# below their own.
+# below their own; a move stays only where it brings its registers nearer.
 proc port_registers {} {
   set block [ord::get_db_block]
   set found {}
@@ -334,8 +334,9 @@ proc align_port_registers {limit buffer_master corner} {
 
   # A late group gets a copy of its leaf buffer beside it, fed from the same
   # net, with only the group as load. An early group gets a buffer below its
-  # leaf.
+  # leaf. A move stays only where its group's worst offset falls.
   set index 0
+  set moves {}
   dict for {key pins} $groups {
     lassign $key leaf late
     set buffer [odb::dbInst_create $block [expr {$late ? [$leaf getMaster] : $master}] clkbuf_port_$index]
@@ -353,9 +354,42 @@ proc align_port_registers {limit buffer_master corner} {
     }
     $buffer setLocation {*}[$leaf getLocation]
     $buffer setPlacementStatus PLACED
+    lappend moves [list $leaf $buffer $net $pins]
     incr index
   }
   estimate_parasitics -placement
+  set after [port_register_offsets $registers $corner]
+  set kept 0
+  set moved 0
+  foreach move $moves {
+    lassign $move leaf buffer net pins
+    set before_worst 0.0
+    set after_worst 0.0
+    foreach pin $pins {
+      set inst [$pin getInst]
+      set before_worst [expr {max($before_worst, abs([dict get $offsets $inst]))}]
+      if {[dict exists $after $inst]} {
+        set after_worst [expr {max($after_worst, abs([dict get $after $inst]))}]
+      } else {
+        set after_worst inf
+      }
+    }
+    if {$after_worst < $before_worst} {
+      incr kept
+      incr moved [llength $pins]
+      continue
+    }
+    set leaf_net [[$leaf findITerm Y] getNet]
+    foreach pin $pins {
+      $pin disconnect
+      $pin connect $leaf_net
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+  }
+  if {$kept < [llength $moves]} {
+    estimate_parasitics -placement
+  }
   set worst 0.0
   set worst_name ""
   dict for {inst offset} [port_register_offsets $registers $corner] {
@@ -364,16 +398,11 @@ proc align_port_registers {limit buffer_master corner} {
       set worst_name "[$inst getName] (was [format %.1f [dict get $offsets $inst]] ps)"
     }
   }
-  puts [format "clock: %d port registers, %d moved to %d new leaf buffers, worst offset now %.1f ps at %s" \
-    [dict size $offsets] [tcl::mathop::+ 0 {*}[lmap pins [dict values $groups] {llength $pins}]] $index \
+  puts [format "clock: %d port registers, %d moved to %d new leaf buffers (%d tried, %d undone), worst offset now %.1f ps at %s" \
+    [dict size $offsets] $moved $kept [llength $moves] [expr {[llength $moves] - $kept}] \
     $worst $worst_name]
 }
 
-# CLOCK GATES
-# The tree builder clocks every gate at about one depth, so a gate whose
-# registers sit on a short branch clocks them early, and its enable has that
-# much less of the cycle. Such a gate gets delay buffers in front of its
-# clock pin until its registers' mean arrival meets the mean of all.
 proc balance_clock_gates {buffer_master corner step} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $buffer_master]
