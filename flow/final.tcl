@@ -1,5 +1,5 @@
 source flow/load.tcl
-load_design $level_dir/5_2_route.odb
+load_design $level_dir/5_3_eco.odb
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
 

@@ -38,7 +38,7 @@ stamp = STAMP_SETTINGS='$(foreach name,$(1),$(name)=$($(name));)' flow/stamp.sh 
 openroad = openroad -no_init -no_splash -exit $(1) > $(LOGS)/$(2).log 2>&1 \
   || { tail -40 $(LOGS)/$(2).log; exit 1; }; grep -E '^[0-9A-Z_]+: ' $(LOGS)/$(2).log || true
 
-.PHONY: synth floorplan place cts grt route final abstract check FORCE
+.PHONY: synth floorplan place cts grt route eco final abstract check FORCE
 
 synth: $(LEVEL_DIR)/1_synth.v
 floorplan: $(LEVEL_DIR)/2_floorplan.odb
@@ -46,6 +46,7 @@ place: $(LEVEL_DIR)/3_place.odb
 cts: $(LEVEL_DIR)/4_cts.odb
 grt: $(LEVEL_DIR)/5_1_grt.odb
 route: $(LEVEL_DIR)/5_2_route.odb
+eco: $(LEVEL_DIR)/5_3_eco.odb
 final: $(LEVEL_DIR)/6_final.gds
 abstract: $(LEVEL_DIR)/$(DESIGN).lef
 check: $(LEVEL_DIR)/3_place.odb
@@ -128,6 +129,18 @@ $(LEVEL_DIR)/5_2_route.odb: $(LEVEL_DIR)/5_2_route.sha | $(LOGS)
 	$(call openroad,flow/route.tcl,5_2_route)
 	grep -E '^ROUTE:' $(LOGS)/5_2_route.log
 
+# ECO
+# Violations left after detailed routing are repaired on the routed database
+# with extracted parasitics. A database that meets timing passes unchanged.
+ECO_SETTINGS := ROUTING_ADJUSTMENT MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER HOLD_CELLS SDC DONT_USE CORNERS RCX_RULES THREADS
+$(LEVEL_DIR)/5_3_eco.sha $(LEVEL_DIR)/5_3_eco.odb: private CORNERS := SS FF
+$(LEVEL_DIR)/5_3_eco.sha: $(LEVEL_DIR)/5_2_route.odb FORCE
+	@$(call stamp,$(ECO_SETTINGS),$(LEVEL_DIR)/5_2_route.odb flow/eco.tcl flow/load.tcl $(SDC_FILES) $(FLOW_TEST_SDC))
+
+$(LEVEL_DIR)/5_3_eco.odb: $(LEVEL_DIR)/5_3_eco.sha | $(LOGS)
+	$(call openroad,flow/eco.tcl,5_3_eco)
+	grep -E '^ECO:' $(LOGS)/5_3_eco.log
+
 # FILL AND FINAL VIEWS
 # The hand-off views: database, DEF, netlist, SDC, SPEF and GDS, with a
 # partition's GDS merged into the top's.
@@ -135,8 +148,8 @@ FINAL_VIEWS := $(foreach ext,odb def v sdc spef gds png,$(LEVEL_DIR)/6_final.$(e
 BLOCK_GDS := $(foreach block,$(BLOCKS),$(BUILD)/$(block)/6_final.gds)
 FINAL_SETTINGS := FILL_CELLS SDC CORNERS RCX_RULES CELL_GDS BLOCK_GDS GDS_ALLOW_EMPTY
 $(LEVEL_DIR)/6_final.sha $(FINAL_VIEWS): private CORNERS := SS FF
-$(LEVEL_DIR)/6_final.sha: $(LEVEL_DIR)/5_2_route.odb $(BLOCK_GDS) FORCE
-	@$(call stamp,$(FINAL_SETTINGS),$(LEVEL_DIR)/5_2_route.odb $(BLOCK_GDS) flow/final.tcl flow/gds.py flow/image.py flow/load.tcl $(SDC_FILES))
+$(LEVEL_DIR)/6_final.sha: $(LEVEL_DIR)/5_3_eco.odb $(BLOCK_GDS) FORCE
+	@$(call stamp,$(FINAL_SETTINGS),$(LEVEL_DIR)/5_3_eco.odb $(BLOCK_GDS) flow/final.tcl flow/gds.py flow/image.py flow/load.tcl $(SDC_FILES))
 
 $(FINAL_VIEWS) &: $(LEVEL_DIR)/6_final.sha | $(LOGS)
 	$(call openroad,flow/final.tcl,6_final)
