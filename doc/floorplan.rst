@@ -83,12 +83,12 @@ A quarter holds two partitions side by side with a 10 um channel between
 them and a 10 um channel to the notch, above a 20 um corridor for the top's
 wiring:
 
-* quarter width: 2 x 2.16 + 2 x 114.48 + 10 + 10 = 253.28 um, rounded up to
-  253.584 um on the 0.432 um grid;
-* quarter height: 2 x 2.16 + 114.48 + 20 = 138.80 um, rounded up to 139.05 um
+* quarter width: 2 x 2.16 + 2 x 118.80 + 10 + 10 = 261.92 um, rounded up to
+  262.224 um on the 0.432 um grid;
+* quarter height: 2 x 2.16 + 118.80 + 20 = 143.12 um, rounded up to 143.37 um
   on the rows;
-* bounding box: 507.168 x 278.10 um, with the inner corner at
-  (253.584, 139.05).
+* bounding box: 524.448 x 286.74 um, with the inner corner at
+  (262.224, 143.37).
 
 The 2.16 um terms are the core margin, which keeps the rails and their vias
 off the die edge (pdngen drops vias that touch the edge of a polygon die).

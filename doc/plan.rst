@@ -434,8 +434,8 @@ to M7, and M8 and M9 carry only the power mesh. The IR limit of 2.5% is split
 0.5% in the partition and 2.0% at the top.
 
 The floorplan note derives the sizes from the synthesized area. With the
-current RTL the partition is a 114.48 um square, which its estimated routed area
-fills to 54%, and the bounding box is 507.17 x 278.10 um.
+frozen RTL the partition is a 118.80 um square, which its estimated routed area
+fills to 54%, and the bounding box is 524.45 x 286.74 um.
 
 Clocks, resets and modes
 ------------------------

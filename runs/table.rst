@@ -203,8 +203,32 @@ the final stage. Each figure is from the last stage that the run reached.
      - not run
      - not run
      - 69,177 at placement
+   * - P8
+     - pixel_pair
+     - 8beb247 (partition RTL as in P7), flow of 41c23af, from the tree
+     - final views and abstract
+     - 37,217 logic cells placed
+     - 50.9%
+     - +17.9 (extracted, own ECO stage)
+     - 0
+     - +1.2 (extracted)
+     - 0
+     - 0 router
+     - 6,931
+   * - T9
+     - rop
+     - 8beb247, flow of 41c23af, partition views of P7
+     - detailed route (under way at landing)
+     - not counted
+     - 48% at global route
+     - -32.1 (global route; -11.1 at the tree)
+     - -199.9
+     - +4.7 at global route with 8,786 hold buffers
+     - 0
+     - not run
+     - 71,235 at global route
 
 Records: ``synthesis-blend-units.rst`` (cell counts and the number of blend
 units), ``placement-trial.rst`` (runs P1 to T4), ``first-full-pass.rst``
-(runs P3 to P6 and T5) and ``top-clock-tree.rst`` (the top's clock
-structure, runs P7, T6 and T7).
+(runs P3 to P6 and T5), ``top-clock-tree.rst`` (the top's clock
+structure, runs P7, T6 to T8) and ``top-route.rst`` (runs P8 and T9).

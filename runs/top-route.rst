@@ -1,0 +1,141 @@
+First routed top
+================
+
+Run T9 takes the top through routing for the first time. It uses the RTL of
+8beb247, the flow of 41c23af and the views of partition run P7, copied into
+its own build folder, so the partition that the top reads is the one that
+signed off. It ran at 12 threads. Run P8 repeats the partition from its
+clock tree on the same flow, because the port register step that the
+partition also runs has changed since P7.
+
+Clock tree
+----------
+
+The tree step's own lines:
+
+::
+
+   clock: 167 delay buffers in front of 146 clock gates, register mean 429.5 ps
+   clock: 809 port registers, 3 moved to 3 new leaf buffers (24 tried, 21 undone),
+          worst offset now 27.1 ps at u_texture.fill_data_pin\[238\]$_DFF_P_ (was 27.1 ps)
+   clock: u_part3/clk at 312.4 ps for 301.3 ps (registers 550.6 ps), 6 buffers, 1 delay buffers
+   clock: u_part2/clk at 306.9 ps for 301.3 ps (registers 550.6 ps), 4 buffers, 4 delay buffers
+   clock: u_part1/clk at 309.7 ps for 301.3 ps (registers 550.6 ps), 2 buffers, 7 delay buffers
+   clock: u_part0/clk at 291.9 ps for 301.3 ps (registers 550.6 ps), 4 buffers, 3 delay buffers
+   clock: 3 delay buffers at the root of the register tree
+
+The port register step now times each move again and undoes it where the
+registers end up no nearer the mean. In T9 it kept 3 of 24 moves, and the
+worst offset stayed at 27.1 ps, where T8's step had made it 37.0 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS (ps)
+     - Hold WNS (ps)
+     - Other
+   * - clock tree, before repair
+     - -126.6 (476 endpoints, a texture walker gate's enable)
+     - -102.5 (9,347 endpoints, fill data port registers)
+     -
+   * - clock tree, after repair
+     - -11.1 (2 endpoints)
+     - +5.0
+     - 7,753 hold buffers; 71,095 um2 of cells, 48%
+   * - global route, before repair
+     - -125.2 (410 endpoints, ``scan_out[19]``)
+     - -16.8 (1,036 endpoints, ``u_merge_lower.data_out``)
+     - no overflow; 14.7% of the routing resources used
+   * - global route, after repair
+     - -32.1 (7 endpoints, TNS -199.9)
+     - +4.7
+     - 1,033 hold buffers; 71,235 um2, 48%
+
+The worst path after global route runs from ``u_distributor.s1_x_first[4]``
+through the step selects (fanout 27) and the 32-bit three-input add of the
+depth start value into ``s2_start[95]``. The data take 839 ps, and the clock
+adds 115 ps against them. The launching register is clocked at 640.7 ps,
+behind three of the tree builder's delay buffers and the stage 1 gate's own
+subtree, and the capturing one at 525.4 ps, below the stage 2 gate. The next
+six endpoints are the same add and the texture start values beside it.
+
+Hold after global route was worst at the merge registers of the resolve
+data. A probe on the tree's database found why: with the clock wires routed
+instead of estimated on M5, the partition clock pins arrive at 299.8 to
+347.3 ps at SS (u_part0 to u_part3) for a register mean of 567.6 ps, where
+the tree step had put them at 291.9 to 312.4 ps. The longest chain
+(u_part3, six buffers) gains most. Hold repair at global route met it with
+1,033 more buffers.
+
+Partition run P8
+----------------
+
+P8 repeats the partition from its tree with the flow of 41c23af. Synthesis
+gave the same netlist as P7's, so floorplan and placement were kept. The
+port register step kept its one move (``res_par_q``, 25.3 to 22.7 ps off
+the mean). Detailed routing ended with no violation after six iterations
+in 1 h 59 min at 6 threads, while T9 shared the machine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - P7
+     - P8
+   * - setup WNS at SS, extracted (ps)
+     - +19.0
+     - +17.9
+   * - hold WNS at FF, extracted (ps)
+     - +1.1
+     - +1.2
+   * - SLVT share, utilization
+     - 13.9%, 50.9%
+     - 13.9%, 50.9%
+   * - shortest / longest clock path in the SS view (ps)
+     - 200.4 / 298.3
+     - 200.3 / 298.1
+   * - shortest / longest clock path in the FF view (ps)
+     - 126.9 / 194.8
+     - 126.9 / 194.5
+
+The views agree within 0.4 ps, so the top's balance does not depend on
+which of the two it reads. T9 reads P7's, which has its own sign-off run.
+P8 was not put through ``signoff``.
+
+The partition that T9 reads was signed off again on the frozen RTL, since
+the sign-off levels check wants the partition's run on the same GDS and RTL
+as the top's. The whole run on P7's files (``signoff run
+signoff/pixel_pair.toml -D build=...`` on T9's copy) ends
+``SIGNOFF PASS pixel_pair: 28 passed``, with setup +19.0 ps and hold
++0.6 ps, in 27 minutes.
+
+ECO stage
+---------
+
+Violations left after detailed routing are now repaired by a stage of
+their own (``flow/eco.tcl``, target ``eco``) on the routed database. It
+extracts the parasitics, and where setup or hold at SS or FF is negative it
+resizes for setup and buffers for hold, legalizes only the new and resized
+cells, takes the wires off every net that touches them, and routes those
+again. A database that meets timing is passed on unchanged. On P8 it
+measured +17.9 ps and +1.2 ps and changed nothing.
+
+The stage was tried on a copy of P7 with the setup margin raised to 25 ps
+and the hold margin to 4 ps, so that repair acts. The first version let
+setup repair insert buffers and stopped with
+
+::
+
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin
+   'u_proc1.b_v$_SDFF_PN0_/QN' and net '_00334_' at grid (55575, 55575):
+   found route to 1 pins, expected 3
+
+and again after the design had been routed globally once more, so setup
+repair in this stage only sizes cells. Without a new global route, the
+detailed router counted 354,254 violations at a tenth of its first pass,
+because the routed database keeps no guides, so the stage routes the
+design globally before the repair and lets only the changed nets take the
+new routes. With both changes, the trial resized 10 cells, added 2 hold
+buffers and sent 29 nets to the detailed router, which reported no
+violation at a tenth of its first pass.

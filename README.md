@@ -10,9 +10,10 @@ an L-shaped top, `rop`, holding four copies of the hardened partition
 ![pixel_pair, routed (run P7)](runs/pixel_pair_final.png)
 
 The design is **not signed off**. The partition `pixel_pair` gives SIGNOFF
-PASS in its own sign-off run (run P7). The top has its own clock structure
-now and has reached global routing (run T6), but it has no routed database,
-GDS or sign-off run yet; see `runs/top-clock-tree.rst`.
+PASS in its own sign-off run (run P7, repeated on the frozen RTL). The top
+has been taken through its clock tree and global routing on the frozen RTL
+and was in detailed routing at the time of writing (run T9); it has no
+GDS or sign-off run yet. See `runs/top-route.rst`.
 
 ## Targets and results
 
@@ -23,15 +24,15 @@ its sign-off run; the top's from its clock tree and global route.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Clock at SS, 0.63 V, 100 C | 0.938 ns, WNS >= 0 | pixel_pair +19.0 ps (sign-off slack check); rop -110.1 ps at global route (texture filter); with the filter changed, -62.2 ps at global route (a counter, changed since) | P7, T6, T7 |
-| Hold at FF | no violation | pixel_pair +0.6 ps (sign-off slack check); rop -2.2 ps after the tree's hold repair | P7, T7 |
-| SLVT share | at most 32% of cells | pixel_pair 13.9% of logic cells (own check, routed); rop 7.7% at the clock tree | P7, T6 |
+| Clock at SS, 0.63 V, 100 C | 0.938 ns, WNS >= 0 | pixel_pair +19.0 ps (sign-off slack check); rop -32.1 ps at global route on the frozen RTL (distributor start values) | P7, T9 |
+| Hold at FF | no violation | pixel_pair +0.6 ps (sign-off slack check); rop +4.7 ps at global route | P7, T9 |
+| SLVT share | at most 32% of cells | pixel_pair 13.9% of logic cells (own check, routed); rop 5.5% of kit cells at global route | P7, T9 |
 | Partition utilization | 54% | 50.9% routed (118.80 um square outline) | P7 |
 | Channels between partitions | at most 10 um | 9.94 um (floorplan, own check on the placed top) | T5 |
 | Static IR drop | 2.5% (0.5% partition, 2.0% top) | pixel_pair 0.297% on VDD and on VSS (estimate: 3 mW SRAM figure); top not run | P7 |
 | Port registers of the partition | within 5% of the period of the mean | 19.2 ps at SS (sign-off clocks check) | P7 |
-| Cells | about 112,000 | 181,845 synthesized (4 x 31,162 + 57,197) | synthesis of P7 and T7 |
-| SRAMs | 24 | 24 (16 tile buffers, 8 texture banks) | T6 |
+| Cells | about 112,000 | 181,704 synthesized kit cells (4 x 31,162 + 57,056) | synthesis of P7 and T9 |
+| SRAMs | 24 | 24 (16 tile buffers, 8 texture banks) | T9 |
 | Opaque fill | 8 pixels per clock | 8.000 | workload run |
 | Blended fill | 8 per clock with two blend units, 4 with one | 4.000 with one blend unit | workload run |
 | Textured fill, resident | 1 pixel per clock | 1.000 | workload run |
@@ -43,16 +44,28 @@ its sign-off run; the top's from its clock tree and global route.
 | Coverage | 90% of lines and branches | 99.8% lines, 99.2% branches | function check, in CI |
 | ECO | no banned cell, at most 6% changed | not started | |
 
-What is open: the top's routing, GDS, sign-off run, flat timing and
-port-skew check; its setup on the latest RTL (the filter and counter paths
-that T6 and T7 showed are changed, not yet run); the top's synthesized size
+What is open: the top's detailed routing, GDS, sign-off run, flat timing
+and port-skew check; its setup after global route (-32.1 ps at the
+distributor's start values, seven endpoints); the top's synthesized size
 (about 54,000 cells without buffers against the size bar of 48,000) and the
 blended-fill goal, both in `signoff/pending`; the total cell count, which is
-1.6 times the specification's figure. The RTL is not frozen yet, since the
-top's routed run may still call for a change.
+1.6 times the specification's figure.
 
 The function figures come from the sign-off function checks on the RTL of
 commit 8beb247.
+
+## RTL freeze
+
+The RTL is frozen at commit 8beb247, the RTL of the first routed top (run
+T9). The outlines derived from it (see `doc/floorplan.rst`) are:
+
+| Level | Outline |
+|---|---|
+| `pixel_pair` | 118.80 x 118.80 um, core 116.64 um square |
+| `rop` | L in a 524.448 x 286.74 um bounding box, less the upper-right quarter of 262.224 x 143.37 um |
+
+From here on an RTL change needs a reason from a report, a review or a
+failing test, and is recorded in `runs/` with it.
 
 ## Layout of the repository
 
@@ -86,9 +99,11 @@ make signoff         # every level to GDS, then signoff and the own checks
 ```
 
 The stages are synthesis, floorplan, placement, clock tree (`cts`), global
-route (`grt`), detailed route (`route`) and the final views (`final`: fill,
-DEF, netlist, SDC, SPEF, GDS and a picture), each a target at either level
-(`pixel_pair-cts`, `rop-final` and so on). `build/` holds every result and
+route (`grt`), detailed route (`route`), the routed-database ECO (`eco`:
+timing repair with extracted parasitics, which leaves a database that meets
+timing as it is) and the final views (`final`: fill, DEF, netlist, SDC, SPEF,
+GDS and a picture), each a target at either level (`pixel_pair-cts`,
+`rop-final` and so on). `build/` holds every result and
 is not committed. Each stage writes a database and is redone only when the
 content of its inputs changes. The router runs at a fixed thread count
 (`THREADS`, 4 unless given), and a run repeats exactly only at the same count.
