@@ -23,82 +23,37 @@ define_process_corner -ext_model_index 0 X
 file mkdir $level_dir/reports
 extract $level_dir/5_3_eco.spef
 lassign [worst_slacks] setup_before hold_before
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [$inst getMaster]
+}
 puts [format "ECO: before, setup %.1f ps, hold %.1f ps" $setup_before $hold_before]
 
 # REPAIR
-# Setup is repaired by sizing and hold by new buffers, so that every changed
-# net can be found from the instances that changed. Rebuffering stopped on
-# the global routes rebuilt here (RSZ-0074). Cells that repair left alone
-# are locked while the new ones are legalized, and the changed nets lose
-# their wires and are routed again.
-if {$setup_before < 0 || $hold_before < 0} {
-  set before {}
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-  }
-  # The routed database keeps no guides, and the router needs them for every
-  # net, so the design is routed globally again first. Only the changed nets
-  # take the new routes.
-  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-    -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
-  foreach {layer adjustment} $::env(ROUTING_ADJUSTMENT) {
-    set_global_routing_layer_adjustment $layer $adjustment
-  }
-  pin_access
-  global_route -congestion_iterations 50
+# Setup is repaired by swapping cells on the failing paths to a faster Vt.
+# Every Vt of a cell has the same footprint and pins, so placement and
+# wiring stay as they are. The swaps go inside an incremental global route,
+# without which the router's callback on each swap crashes. Hold repair
+# would need new buffers and new wiring, and the router's incremental mode
+# broke down on trials (hundreds of thousands of violations on a partition),
+# so a hold miss is only reported here and left to sign-off.
+if {$setup_before < 0} {
   global_route -start_incremental
-  repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal \
-    -skip_buffering -max_utilization 75
-  unset_dont_use $::env(HOLD_CELLS)
-  repair_timing -hold -hold_margin 0 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal \
-    -max_buffer_percent 5 -max_utilization 75
-
-  set locked {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] ne "PLACED"} continue
-    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-
-  set touched {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set touched [$net getName] $net
-      }
-    }
-  }
-  foreach net [dict values $touched] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  puts "ECO: [expr {[llength [$block getInsts]] - [dict size $before]}] new cells, [dict size $touched] nets to route again"
+  repair_timing -setup -setup_margin 0 -sequence vt_swap -skip_pin_swap -skip_gate_cloning \
+    -skip_buffer_removal -skip_buffering
   global_route -end_incremental
-  check_placement -verbose
-
-  detailed_route -or_seed 1 -verbose 1 -output_drc $level_dir/reports/5_3_eco_drc.rpt
-  set report [open $level_dir/reports/5_3_eco_drc.rpt]
-  set violations [regexp -all -line {^\s*violation type:} [read $report]]
-  close $report
-  puts "ECO: $violations violations after detailed routing"
-  global_connect
-  check_supplies
-
-  extract $level_dir/5_3_eco.spef
+  set changed 0
+  foreach inst [$block getInsts] {
+    if {[$inst getMaster] ne [dict get $masters [$inst getName]]} {
+      incr changed
+    }
+  }
   lassign [worst_slacks] setup_after hold_after
-  puts [format "ECO: after, setup %.1f ps, hold %.1f ps" $setup_after $hold_after]
+  puts [format "ECO: %d cells swapped, after, setup %.1f ps, hold %.1f ps" $changed $setup_after $hold_after]
+}
+lassign [worst_slacks] setup_after hold_after
+if {$setup_after < 0 || $hold_after < 0} {
+  puts [format "ECO: left for sign-off, setup %.1f ps, hold %.1f ps" $setup_after $hold_after]
 }
 
 write_db $level_dir/5_3_eco.odb

@@ -130,9 +130,11 @@ $(LEVEL_DIR)/5_2_route.odb: $(LEVEL_DIR)/5_2_route.sha | $(LOGS)
 	grep -E '^ROUTE:' $(LOGS)/5_2_route.log
 
 # ECO
-# Violations left after detailed routing are repaired on the routed database
-# with extracted parasitics. A database that meets timing passes unchanged.
-ECO_SETTINGS := ROUTING_ADJUSTMENT MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER HOLD_CELLS SDC DONT_USE CORNERS RCX_RULES THREADS
+# Setup misses left after detailed routing are repaired on the routed
+# database with extracted parasitics, by Vt swaps alone. Hold misses are
+# reported and left to sign-off, and a database that meets timing passes
+# unchanged.
+ECO_SETTINGS := SDC DONT_USE CORNERS RCX_RULES
 $(LEVEL_DIR)/5_3_eco.sha $(LEVEL_DIR)/5_3_eco.odb: private CORNERS := SS FF
 $(LEVEL_DIR)/5_3_eco.sha: $(LEVEL_DIR)/5_2_route.odb FORCE
 	@$(call stamp,$(ECO_SETTINGS),$(LEVEL_DIR)/5_2_route.odb flow/eco.tcl flow/load.tcl $(SDC_FILES) $(FLOW_TEST_SDC))

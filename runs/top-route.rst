@@ -113,17 +113,16 @@ signoff/pixel_pair.toml -D build=...`` on T9's copy) ends
 ECO stage
 ---------
 
-Violations left after detailed routing are now repaired by a stage of
-their own (``flow/eco.tcl``, target ``eco``) on the routed database. It
-extracts the parasitics, and where setup or hold at SS or FF is negative it
-resizes for setup and buffers for hold, legalizes only the new and resized
-cells, takes the wires off every net that touches them, and routes those
-again. A database that meets timing is passed on unchanged. On P8 it
-measured +17.9 ps and +1.2 ps and changed nothing.
+Misses left after detailed routing go to a stage of their own
+(``flow/eco.tcl``, target ``eco``) on the routed database. It extracts the
+parasitics and, where setup at SS is negative, swaps cells on the failing
+paths to a faster Vt. Every Vt of a cell has the same footprint and pins,
+so placement and wiring stay as they are. Hold misses are reported and left
+to sign-off. On P8 it measured +17.9 ps and +1.2 ps and changed nothing.
 
-The stage was tried on a copy of P7 with the setup margin raised to 25 ps
-and the hold margin to 4 ps, so that repair acts. The first version let
-setup repair insert buffers and stopped with
+A stage that also buffered and routed again was tried first, on a copy of
+P7 with the setup margin raised to 25 ps and the hold margin to 4 ps so that
+repair acts. Setup repair with buffering stopped with
 
 ::
 
@@ -131,11 +130,11 @@ setup repair insert buffers and stopped with
    'u_proc1.b_v$_SDFF_PN0_/QN' and net '_00334_' at grid (55575, 55575):
    found route to 1 pins, expected 3
 
-and again after the design had been routed globally once more, so setup
-repair in this stage only sizes cells. Without a new global route, the
-detailed router counted 354,254 violations at a tenth of its first pass,
-because the routed database keeps no guides, so the stage routes the
-design globally before the repair and lets only the changed nets take the
-new routes. With both changes, the trial resized 10 cells, added 2 hold
-buffers and sent 29 nets to the detailed router, which reported no
-violation at a tenth of its first pass.
+even after the design had been routed globally again. With sizing alone
+(10 cells resized, 2 hold buffers, 29 nets stripped of their wires), the
+detailed router counted 352,365 violations at 30% of its first pass, with
+or without a new global route ahead of it, and both trials were stopped.
+The cause was not found. The Vt swap alone first crashed in the global
+router's callback on each swap (``grt::GlobalRouter::addDirtyNet`` under
+``odb::dbInst::swapMaster``); inside ``global_route -start_incremental`` it
+runs. Hold repair on a routed database is therefore still open.

@@ -100,8 +100,8 @@ make signoff         # every level to GDS, then signoff and the own checks
 
 The stages are synthesis, floorplan, placement, clock tree (`cts`), global
 route (`grt`), detailed route (`route`), the routed-database ECO (`eco`:
-timing repair with extracted parasitics, which leaves a database that meets
-timing as it is) and the final views (`final`: fill, DEF, netlist, SDC, SPEF,
+setup repair by Vt swaps with extracted parasitics, which leaves wiring and
+placement as they are) and the final views (`final`: fill, DEF, netlist, SDC, SPEF,
 GDS and a picture), each a target at either level (`pixel_pair-cts`,
 `rop-final` and so on). `build/` holds every result and
 is not committed. Each stage writes a database and is redone only when the
