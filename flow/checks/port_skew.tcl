@@ -31,7 +31,11 @@ try {
   # TRACING
   proc flat_pins {pin} {
     set found {}
-    set pins [[$pin net] connected_pin_iterator]
+    set net [$pin net]
+    if {$net eq "NULL"} {
+      return $found
+    }
+    set pins [$net connected_pin_iterator]
     while {[$pins has_next]} {
       set other [$pins next]
       if {![$other is_hierarchical]} {
