@@ -29,6 +29,34 @@ name = "scan_out*"
 modes = ["func"]
 output_ns = [0.0, 0.200]
 
+# UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = ["cfg_addr[0]", "cfg_addr[1]"]
+reason = "the register port takes byte addresses of 32-bit registers, so the two low address bits are ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["setup_data[240]", "setup_data[241]", "setup_data[242]", "setup_data[243]",
+         "setup_data[244]", "setup_data[245]", "setup_data[246]", "setup_data[247]",
+         "setup_data[248]", "setup_data[249]", "setup_data[250]", "setup_data[251]",
+         "setup_data[252]", "setup_data[253]", "setup_data[254]", "setup_data[255]"]
+reason = "no field of any setup packet lies above bit 239, so the intake registers only bits 239 to 0"
+
+# CONSTANT OUTPUTS
+[[allow]]
+what = "constant_output"
+names = ["tex_miss_data[26]", "tex_miss_data[27]", "tex_miss_data[28]", "tex_miss_data[29]",
+         "tex_miss_data[30]", "tex_miss_data[31]", "tex_miss_data[32]", "tex_miss_data[33]",
+         "tex_miss_data[34]", "tex_miss_data[35]", "tex_miss_data[36]", "tex_miss_data[37]",
+         "tex_miss_data[38]", "tex_miss_data[39]", "tex_miss_data[40]", "tex_miss_data[41]",
+         "tex_miss_data[42]", "tex_miss_data[43]", "tex_miss_data[44]", "tex_miss_data[45]",
+         "tex_miss_data[46]", "tex_miss_data[47]", "tex_miss_data[48]", "tex_miss_data[49]",
+         "tex_miss_data[50]", "tex_miss_data[51]", "tex_miss_data[52]", "tex_miss_data[53]",
+         "tex_miss_data[54]", "tex_miss_data[55]", "tex_miss_data[56]", "tex_miss_data[57]",
+         "tex_miss_data[58]", "tex_miss_data[59]"]
+reason = "a miss request carries the line address in bits 25 to 0 and the request number in bits 63 to 60, and bits 59 to 26 are zero"
+
 # MACROS
 [[macro]]
 name = "fakeram7_256x32"
