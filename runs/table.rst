@@ -217,16 +217,16 @@ the final stage. Each figure is from the last stage that the run reached.
      - 6,931
    * - T9
      - rop
-     - 8beb247, flow of 41c23af, partition views of P7
-     - detailed route (under way at landing)
-     - not counted
-     - 48% at global route
-     - -32.1 (global route; -11.1 at the tree)
-     - -199.9
-     - +4.7 at global route with 8,786 hold buffers
+     - 8beb247, flow of 73fa48c, partition views of P7
+     - final views and GDS; partial sign-off run
+     - 73,277 logic cells placed
+     - 48%
+     - -5.9 (extracted; -32.1 at global route)
+     - -5.9
+     - -9.7 (extracted; +4.7 at global route with 8,786 hold buffers)
      - 0
-     - not run
-     - 71,235 at global route
+     - 0 router; DRC deck not run
+     - 71,235
 
 Records: ``synthesis-blend-units.rst`` (cell counts and the number of blend
 units), ``placement-trial.rst`` (runs P1 to T4), ``first-full-pass.rst``

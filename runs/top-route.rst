@@ -68,6 +68,51 @@ the tree step had put them at 291.9 to 312.4 ps. The longest chain
 (u_part3, six buffers) gains most. Hold repair at global route met it with
 1,033 more buffers.
 
+Detailed route, ECO and final views
+-----------------------------------
+
+Detailed routing ended clean in 2 h 38 min at 12 threads, with a peak of
+31.5 GB:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Router iteration
+     - Violations after it
+   * - 0th
+     - 19,360
+   * - 1st
+     - 2,135
+   * - 2nd
+     - 1,150
+   * - 3rd
+     - 17
+   * - 4th (guides)
+     - 0
+
+The setup gain that routing often brings did not come: with extracted
+parasitics the routed top reads -11.6 ps of setup at SS on 3 endpoints
+(the texture wait queue's head entry and the distributor's start values)
+and -9.7 ps of hold at FF. The ECO stage swapped one cell to SLVT
+(-11.6 to -6.5 ps) and found nothing more to swap. The final stage reads
+-5.9 ps of setup and -9.7 ps of hold (TNS -82.0 ps, 10 endpoints
+reported), all of them corridor registers:
+
+::
+
+   Startpoint: g_corridor[1].u_texel_mid.data_out[27]$_DFF_P_
+   Endpoint: u_texture.u_fill.g_slot[0].data_q[249]$_DFF_P_
+            -9.7   slack (VIOLATED)
+   Startpoint: u_distributor.g_delay[8].u_stage.data_out[53]$_DFF_P_
+   Endpoint: g_corridor[0].u_span_mid.data_out[53]$_DFF_P_
+            -8.4   slack (VIOLATED)
+
+These paths had met hold at global route (+4.7 ps with 5 ps of margin), so
+routing moved them by 10 to 15 ps. The stage that would buffer them on the
+routed database is not available yet (see below), so T9 keeps these misses.
+T9 wrote its database, DEF, netlist, SPEF, SDC and GDS
+(``runs/rop_final.png``).
+
 Partition run P8
 ----------------
 
@@ -138,3 +183,77 @@ The cause was not found. The Vt swap alone first crashed in the global
 router's callback on each swap (``grt::GlobalRouter::addDirtyNet`` under
 ``odb::dbInst::swapMaster``); inside ``global_route -start_incremental`` it
 runs. Hold repair on a routed database is therefore still open.
+
+Checks on the routed top
+------------------------
+
+These ran on T9's final netlist and SPEF with P7's, in T9's build folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - scan shift through every chain (own script)
+     - pass, 40 of 40 chains, 41,412 scan flops
+   * - four-state run after reset (own script)
+     - pass, 10 checks
+   * - layout targets (own script)
+     - pass: channels 9.936 um between both partition pairs
+   * - flat timing, function mode (own script)
+     - fail: setup -28.3 ps at SS, hold -9.7 ps at SS and -9.0 ps at FF
+   * - flat timing, shift mode (own script)
+     - fail: hold -100.0 ps at SS and -63.1 ps at FF; 41,914 scan enable
+       pins unconstrained
+   * - flat timing, parasitics (own script)
+     - fail: 4 loaded drivers of the top without parasitics
+       (``place10079/Y``, ``place10087/Y``, ``rebuffer11876/Y`` and one more)
+   * - port register skew across the boundary (own script)
+     - fail at u_part3: +53.8 ps at SS and +52.7 ps at FF from the flat
+       mean, limit 46.9 ps; the other three partitions within 30.5 ps
+   * - ``signoff`` structure (on the configuration of this commit)
+     - pass, 7 of 7
+   * - ``signoff`` equiv, grid
+     - pass
+   * - ``signoff`` rtl
+     - fail, see below
+   * - ``signoff`` size
+     - open: 53,707 cells, buffers and ties aside, against 48,000
+
+The worst flat setup path is one that the top's own timing cannot see: the
+reset from ``u_reset.rst_part_n[0]`` into ``u_part3/rst_q`` passes a hold
+buffer inside the partition (``u_part3/hold3183``, HB4xp67) that takes
+498 ps in the flat netlist, where the partition's timing view gives the
+pin a budget only. The port skew miss has the cause that the global route
+probe showed. The partition clock chains are timed from wires estimated on
+M5, and once routed the partitions' register latencies are 507.0, 530.0,
+541.6 and 564.9 ps at SS against a flat mean of 529.6 ps. u_part3 has the
+longest chain and ends latest. The chains need timing again on routed
+wires.
+
+The sign-off rtl check reports that 758 of 15,393 registers' next states
+and the output ``tex_miss_valid`` differ from the RTL over random cycles,
+and that the three partition ``rst_n`` inputs differ:
+
+::
+
+   fail registers: 758 of 15393 registers' next states differ from the RTL:
+   idle_history[0], u_resolve.finished[0], u_resolve.finished[1], ...
+   note: 60 registers of the RTL have no partner:
+   u_texture.u_tags.lookup_set[1][2], u_texture.u_tags.lookup_set[2][1], ...
+   note: 34 registers of the final netlist have no partner:
+   u_texture.u_walker.credit[0][0], u_texture.u_walker.credit[0][10], ...
+
+The equivalence of the final netlist with the synthesized one passes, so
+the difference lies between the RTL and synthesis, or in how the check
+pairs registers. Registers without a partner start from unrelated random
+values on the two sides, which can spread differences into the 758; this
+is not shown yet. The partition's rtl check passed in P7. Finding the cause
+is the first item for the next top run.
+
+The sign-off run was taken with ``--only timing,layout,logic,levels,lvs``
+and its own output folder, to have figures before the stop. The function
+checks and DRC did not run on T9, and the configuration's structure entries
+(unread inputs ``cfg_addr[1:0]`` and ``setup_data[255:240]``, constant
+miss-request bits 59 to 26, each with its reason from the interface note)
+were added after that run started and passed in a run of their own.

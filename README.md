@@ -7,13 +7,14 @@ tiles in RGBA8 and D24S8 and is implemented on ASAP7 at 1.066 GHz (0.938 ns) as
 an L-shaped top, `rop`, holding four copies of the hardened partition
 `pixel_pair` and 24 SRAMs in all.
 
-![pixel_pair, routed (run P7)](runs/pixel_pair_final.png)
+![rop, routed (run T9)](runs/rop_final.png)
 
 The design is **not signed off**. The partition `pixel_pair` gives SIGNOFF
 PASS in its own sign-off run (run P7, repeated on the frozen RTL). The top
-has been taken through its clock tree and global routing on the frozen RTL
-and was in detailed routing at the time of writing (run T9); it has no
-GDS or sign-off run yet. See `runs/top-route.rst`.
+is routed with no router violation and has its GDS (run T9), but misses
+setup by 5.9 ps and hold by 9.7 ps after extraction and has had only part
+of its sign-off run. See `runs/top-route.rst`; the partition's picture is
+`runs/pixel_pair_final.png`.
 
 ## Targets and results
 
@@ -24,13 +25,13 @@ its sign-off run; the top's from its clock tree and global route.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Clock at SS, 0.63 V, 100 C | 0.938 ns, WNS >= 0 | pixel_pair +19.0 ps (sign-off slack check); rop -32.1 ps at global route on the frozen RTL (distributor start values) | P7, T9 |
-| Hold at FF | no violation | pixel_pair +0.6 ps (sign-off slack check); rop +4.7 ps at global route | P7, T9 |
-| SLVT share | at most 32% of cells | pixel_pair 13.9% of logic cells (own check, routed); rop 5.5% of kit cells at global route | P7, T9 |
+| Clock at SS, 0.63 V, 100 C | 0.938 ns, WNS >= 0 | pixel_pair +19.0 ps (sign-off slack check); rop -5.9 ps extracted (flow report), -28.3 ps in flat timing (own check) | P7, T9 |
+| Hold at FF | no violation | pixel_pair +0.6 ps (sign-off slack check); rop -9.7 ps extracted (flow report, corridor registers) | P7, T9 |
+| SLVT share | at most 32% of cells | pixel_pair 13.9%, rop 6.2% of logic cells (own check, routed) | P7, T9 |
 | Partition utilization | 54% | 50.9% routed (118.80 um square outline) | P7 |
-| Channels between partitions | at most 10 um | 9.94 um (floorplan, own check on the placed top) | T5 |
+| Channels between partitions | at most 10 um | 9.936 um (own check, routed top) | T9 |
 | Static IR drop | 2.5% (0.5% partition, 2.0% top) | pixel_pair 0.297% on VDD and on VSS (estimate: 3 mW SRAM figure); top not run | P7 |
-| Port registers of the partition | within 5% of the period of the mean | 19.2 ps at SS (sign-off clocks check) | P7 |
+| Port registers of the partition | within 5% of the period of the mean | 19.2 ps at SS (sign-off clocks check); at the top, u_part3's +53.8 ps from the flat mean (own check), the others within 30.5 ps | P7, T9 |
 | Cells | about 112,000 | 181,704 synthesized kit cells (4 x 31,162 + 57,056) | synthesis of P7 and T9 |
 | SRAMs | 24 | 24 (16 tile buffers, 8 texture banks) | T9 |
 | Opaque fill | 8 pixels per clock | 8.000 | workload run |
@@ -44,12 +45,15 @@ its sign-off run; the top's from its clock tree and global route.
 | Coverage | 90% of lines and branches | 99.8% lines, 99.2% branches | function check, in CI |
 | ECO | no banned cell, at most 6% changed | not started | |
 
-What is open: the top's detailed routing, GDS, sign-off run, flat timing
-and port-skew check; its setup after global route (-32.1 ps at the
-distributor's start values, seven endpoints); the top's synthesized size
-(about 54,000 cells without buffers against the size bar of 48,000) and the
-blended-fill goal, both in `signoff/pending`; the total cell count, which is
-1.6 times the specification's figure.
+What is open: the top's timing (setup -5.9 ps and hold -9.7 ps after
+extraction, flat setup -28.3 ps on the partition reset, u_part3's port
+registers 53.8 ps late in flat timing, shift-mode hold in flat timing), the
+sign-off rtl check at the top (758 registers differ over random cycles,
+cause not found), the top's whole sign-off run with DRC and the function
+checks, and hold repair on a routed database. Also open: the top's
+synthesized size (53,707 cells without buffers and ties against the size
+bar of 48,000) and the blended-fill goal, both in `signoff/pending`, and the
+total cell count, which is 1.6 times the specification's figure.
 
 The function figures come from the sign-off function checks on the RTL of
 commit 8beb247.
