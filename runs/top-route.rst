@@ -215,8 +215,12 @@ These ran on T9's final netlist and SPEF with P7's, in T9's build folder.
      - pass, 7 of 7
    * - ``signoff`` equiv, grid
      - pass
+   * - ``signoff`` lvs
+     - fail: 7 M2 wires missing from the GDS, 4 nets open in it
    * - ``signoff`` rtl
      - fail, see below
+   * - ``signoff`` gatesim
+     - pass, 24 of 24
    * - ``signoff`` size
      - open: 53,707 cells, buffers and ties aside, against 48,000
 
@@ -230,6 +234,19 @@ M5, and once routed the partitions' register latencies are 507.0, 530.0,
 541.6 and 564.9 ps at SS against a flat mean of 529.6 ps. u_part3 has the
 longest chain and ends latest. The chains need timing again on routed
 wires.
+
+The LVS misses sit where the GDS writer warned while streaming the DEF:
+
+::
+
+   Warning: Joining path (or parts of it) because of short-edged begin or
+   end segments (layer M2 (14/0), first point 166545,81585)
+
+and the four open nets (``net10078``, ``net10086``, ``net11859``,
+``net21754``) are those whose drivers extraction left without parasitics
+in flat timing. The router's short M2 pieces on these nets do not survive
+the DEF-to-GDS step, and the extraction misses them too. The partition
+had no such net.
 
 The sign-off rtl check reports that 758 of 15,393 registers' next states
 and the output ``tex_miss_valid`` differ from the RTL over random cycles,
@@ -246,7 +263,9 @@ and that the three partition ``rst_n`` inputs differ:
 
 The equivalence of the final netlist with the synthesized one passes, so
 the difference lies between the RTL and synthesis, or in how the check
-pairs registers. Registers without a partner start from unrelated random
+pairs registers. The sign-off gatesim check, run on its own afterwards,
+passes 24 of 24 items: every bench run passes on the synthesized and the
+final netlist of the top, from three random starts and from all ones. Registers without a partner start from unrelated random
 values on the two sides, which can spread differences into the 758; this
 is not shown yet. The partition's rtl check passed in P7. Finding the cause
 is the first item for the next top run.

@@ -49,7 +49,8 @@ What is open: the top's timing (setup -5.9 ps and hold -9.7 ps after
 extraction, flat setup -28.3 ps on the partition reset, u_part3's port
 registers 53.8 ps late in flat timing, shift-mode hold in flat timing), the
 sign-off rtl check at the top (758 registers differ over random cycles,
-cause not found), the top's whole sign-off run with DRC and the function
+cause not found), four nets whose short M2 pieces are lost between the
+database and the GDS (sign-off lvs), the top's whole sign-off run with DRC and the function
 checks, and hold repair on a routed database. Also open: the top's
 synthesized size (53,707 cells without buffers and ties against the size
 bar of 48,000) and the blended-fill goal, both in `signoff/pending`, and the
