@@ -163,7 +163,9 @@ Misses left after detailed routing go to a stage of their own
 parasitics and, where setup at SS is negative, swaps cells on the failing
 paths to a faster Vt. Every Vt of a cell has the same footprint and pins,
 so placement and wiring stay as they are. Hold misses are reported and left
-to sign-off. On P8 it measured +17.9 ps and +1.2 ps and changed nothing.
+to sign-off. On P8 it measured +17.9 ps and +1.2 ps and swapped nothing,
+but it wrote the database after extraction, which drops the router's
+patches (see the checks below).
 
 A stage that also buffered and routed again was tried first, on a copy of
 P7 with the setup margin raised to 25 ps and the hold margin to 4 ps so that
@@ -244,9 +246,16 @@ The LVS misses sit where the GDS writer warned while streaming the DEF:
 
 and the four open nets (``net10078``, ``net10086``, ``net11859``,
 ``net21754``) are those whose drivers extraction left without parasitics
-in flat timing. The router's short M2 pieces on these nets do not survive
-the DEF-to-GDS step, and the extraction misses them too. The partition
-had no such net.
+in flat timing. The cause is the new ECO stage. It writes its database
+after extraction, and extraction drops the detailed router's patches
+(the final stage writes its database ahead of extraction for that reason).
+T9's final DEF holds 11 patch rectangles, P8's (also through the ECO stage)
+5, and P7's, which had no ECO stage, 62,308. The sign-off routing check,
+still running at landing, had listed over 10,000 minimum-area and 1,694
+corner-spacing markers in one strip, 9,071 of the first on M2, which fits
+the same loss. The ECO stage must write the routed database as it was
+read, with only the swaps applied; T9 and P8 must then pass the final
+stage again.
 
 The sign-off rtl check reports that 758 of 15,393 registers' next states
 and the output ``tex_miss_valid`` differ from the RTL over random cycles,

@@ -49,8 +49,9 @@ What is open: the top's timing (setup -5.9 ps and hold -9.7 ps after
 extraction, flat setup -28.3 ps on the partition reset, u_part3's port
 registers 53.8 ps late in flat timing, shift-mode hold in flat timing), the
 sign-off rtl check at the top (758 registers differ over random cycles,
-cause not found), four nets whose short M2 pieces are lost between the
-database and the GDS (sign-off lvs), the top's whole sign-off run with DRC and the function
+cause not found), four nets open in the GDS (sign-off lvs), because the new
+ECO stage writes its database after extraction, which drops the router's
+patches, the top's whole sign-off run with DRC and the function
 checks, and hold repair on a routed database. Also open: the top's
 synthesized size (53,707 cells without buffers and ties against the size
 bar of 48,000) and the blended-fill goal, both in `signoff/pending`, and the
@@ -105,8 +106,9 @@ make signoff         # every level to GDS, then signoff and the own checks
 
 The stages are synthesis, floorplan, placement, clock tree (`cts`), global
 route (`grt`), detailed route (`route`), the routed-database ECO (`eco`:
-setup repair by Vt swaps with extracted parasitics, which leaves wiring and
-placement as they are) and the final views (`final`: fill, DEF, netlist, SDC, SPEF,
+setup repair by Vt swaps with extracted parasitics, which is meant to leave
+wiring and placement as they are; as committed it loses the router's
+patches, see `runs/top-route.rst`) and the final views (`final`: fill, DEF, netlist, SDC, SPEF,
 GDS and a picture), each a target at either level (`pixel_pair-cts`,
 `rop-final` and so on). `build/` holds every result and
 is not committed. Each stage writes a database and is redone only when the
