@@ -227,8 +227,20 @@ the final stage. Each figure is from the last stage that the run reached.
      - 0
      - 0 router; DRC deck not run
      - 71,235
+   * - T9b
+     - rop
+     - T9's routed database, flow of 4f92304 (ECO stage keeps the router's patches)
+     - ECO and final views
+     - as T9
+     - 48%
+     - -6.5 (extracted)
+     - -6.8
+     - -9.7 (extracted)
+     - 0
+     - 0 router; DRC deck not run
+     - 71,235
 
 Records: ``synthesis-blend-units.rst`` (cell counts and the number of blend
 units), ``placement-trial.rst`` (runs P1 to T4), ``first-full-pass.rst``
 (runs P3 to P6 and T5), ``top-clock-tree.rst`` (the top's clock
-structure, runs P7, T6 to T8) and ``top-route.rst`` (runs P8 and T9).
+structure, runs P7, T6 to T8) and ``top-route.rst`` (runs P8, T9 and T9b).

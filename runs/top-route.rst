@@ -253,9 +253,14 @@ T9's final DEF holds 11 patch rectangles, P8's (also through the ECO stage)
 5, and P7's, which had no ECO stage, 62,308. The sign-off routing check,
 still running at landing, had listed over 10,000 minimum-area and 1,694
 corner-spacing markers in one strip, 9,071 of the first on M2, which fits
-the same loss. The ECO stage must write the routed database as it was
-read, with only the swaps applied; T9 and P8 must then pass the final
-stage again.
+the same loss. The ECO stage now writes the swaps into a script that a
+second session applies to the routed database as read (4f92304). Run T9b
+repeats T9's ECO and final stages that way, in a folder of its own: one
+swap again, 116,894 patch rectangles in the final DEF, no joined path in
+the GDS merge, and a final report of -6.5 ps setup and -9.7 ps hold (the
+patches add a little load). Sign-off lvs on T9b was started but had not
+finished at landing, so the fix is shown by the DEF and the merge log
+only. P8 must pass the ECO and final stages again too.
 
 The sign-off rtl check reports that 758 of 15,393 registers' next states
 and the output ``tex_miss_valid`` differ from the RTL over random cycles,

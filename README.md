@@ -11,8 +11,8 @@ an L-shaped top, `rop`, holding four copies of the hardened partition
 
 The design is **not signed off**. The partition `pixel_pair` gives SIGNOFF
 PASS in its own sign-off run (run P7, repeated on the frozen RTL). The top
-is routed with no router violation and has its GDS (run T9), but misses
-setup by 5.9 ps and hold by 9.7 ps after extraction and has had only part
+is routed with no router violation and has its GDS (runs T9 and T9b), but misses
+setup by 6.5 ps and hold by 9.7 ps after extraction and has had only part
 of its sign-off run. See `runs/top-route.rst`; the partition's picture is
 `runs/pixel_pair_final.png`.
 
@@ -25,7 +25,7 @@ its sign-off run; the top's from its clock tree and global route.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Clock at SS, 0.63 V, 100 C | 0.938 ns, WNS >= 0 | pixel_pair +19.0 ps (sign-off slack check); rop -5.9 ps extracted (flow report), -28.3 ps in flat timing (own check) | P7, T9 |
+| Clock at SS, 0.63 V, 100 C | 0.938 ns, WNS >= 0 | pixel_pair +19.0 ps (sign-off slack check); rop -6.5 ps extracted (flow report, T9b), -28.3 ps in flat timing (own check, T9) | P7, T9, T9b |
 | Hold at FF | no violation | pixel_pair +0.6 ps (sign-off slack check); rop -9.7 ps extracted (flow report, corridor registers) | P7, T9 |
 | SLVT share | at most 32% of cells | pixel_pair 13.9%, rop 6.2% of logic cells (own check, routed) | P7, T9 |
 | Partition utilization | 54% | 50.9% routed (118.80 um square outline) | P7 |
@@ -45,13 +45,13 @@ its sign-off run; the top's from its clock tree and global route.
 | Coverage | 90% of lines and branches | 99.8% lines, 99.2% branches | function check, in CI |
 | ECO | no banned cell, at most 6% changed | not started | |
 
-What is open: the top's timing (setup -5.9 ps and hold -9.7 ps after
+What is open: the top's timing (setup -6.5 ps and hold -9.7 ps after
 extraction, flat setup -28.3 ps on the partition reset, u_part3's port
 registers 53.8 ps late in flat timing, shift-mode hold in flat timing), the
 sign-off rtl check at the top (758 registers differ over random cycles,
-cause not found), four nets open in the GDS (sign-off lvs), because the new
-ECO stage writes its database after extraction, which drops the router's
-patches, the top's whole sign-off run with DRC and the function
+cause not found), four nets open in T9's GDS (sign-off lvs), because the ECO stage wrote
+its database after extraction, which drops the router's patches (fixed in
+the flow and repeated as T9b, lvs not yet run on it), the top's whole sign-off run with DRC and the function
 checks, and hold repair on a routed database. Also open: the top's
 synthesized size (53,707 cells without buffers and ties against the size
 bar of 48,000) and the blended-fill goal, both in `signoff/pending`, and the
@@ -106,9 +106,8 @@ make signoff         # every level to GDS, then signoff and the own checks
 
 The stages are synthesis, floorplan, placement, clock tree (`cts`), global
 route (`grt`), detailed route (`route`), the routed-database ECO (`eco`:
-setup repair by Vt swaps with extracted parasitics, which is meant to leave
-wiring and placement as they are; as committed it loses the router's
-patches, see `runs/top-route.rst`) and the final views (`final`: fill, DEF, netlist, SDC, SPEF,
+setup repair by Vt swaps with extracted parasitics, applied to the routed
+database as read, so that wiring and placement stay as they are) and the final views (`final`: fill, DEF, netlist, SDC, SPEF,
 GDS and a picture), each a target at either level (`pixel_pair-cts`,
 `rop-final` and so on). `build/` holds every result and
 is not committed. Each stage writes a database and is redone only when the
