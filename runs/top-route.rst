@@ -223,6 +223,12 @@ These ran on T9's final netlist and SPEF with P7's, in T9's build folder.
      - fail, see below
    * - ``signoff`` gatesim
      - pass, 24 of 24
+   * - ``signoff`` placement, macros
+     - pass
+   * - ``signoff`` crossings
+     - fail: the clear between the stages of the ``req_level``
+       synchronizer, and ``scan_out[39]`` (end of the reg_clk chain) fed by
+       ``u_registers.addr_pin`` in function mode
    * - ``signoff`` size
      - open: 53,707 cells, buffers and ties aside, against 48,000
 
@@ -285,7 +291,9 @@ is not shown yet. The partition's rtl check passed in P7. Finding the cause
 is the first item for the next top run.
 
 The sign-off run was taken with ``--only timing,layout,logic,levels,lvs``
-and its own output folder, to have figures before the stop. The function
+and its own output folder, to have figures before the stop. Its timing,
+routing, power and IR checks were still running at landing, so they give
+no figure here. The function
 checks and DRC did not run on T9, and the configuration's structure entries
 (unread inputs ``cfg_addr[1:0]`` and ``setup_data[255:240]``, constant
 miss-request bits 59 to 26, each with its reason from the interface note)
