@@ -11,9 +11,9 @@ an L-shaped top, `rop`, holding four copies of the hardened partition
 
 The design is **not signed off**. The partition `pixel_pair` gives SIGNOFF
 PASS in its own sign-off run (run P7, repeated on the frozen RTL). The top
-is routed with no router violation and has its GDS (runs T9 and T9b), but misses
-setup by 6.5 ps and hold by 9.7 ps after extraction and has had only part
-of its sign-off run. See `runs/top-route.rst`; the partition's picture is
+is routed with no router violation and has its GDS (runs T9 and T9b),
+but misses setup by 6.5 ps and hold by 9.7 ps after extraction and has had
+only part of its sign-off run. See `runs/top-route.rst`; the partition's picture is
 `runs/pixel_pair_final.png`.
 
 ## Targets and results
@@ -21,7 +21,8 @@ of its sign-off run. See `runs/top-route.rst`; the partition's picture is
 Figures are from the runs named in the last column (see `runs/table.rst`).
 They rest on the SRAMs' typical-only timing views, so every timing figure is
 an estimate. The partition's come from its routed and extracted database and
-its sign-off run; the top's from its clock tree and global route.
+its sign-off run, the top's from its routed and extracted database, the
+flow's reports and the project's own checks.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -47,15 +48,16 @@ its sign-off run; the top's from its clock tree and global route.
 
 What is open: the top's timing (setup -6.5 ps and hold -9.7 ps after
 extraction, flat setup -28.3 ps on the partition reset, u_part3's port
-registers 53.8 ps late in flat timing, shift-mode hold in flat timing), the
-sign-off rtl check at the top (758 registers differ over random cycles,
-cause not found), four nets open in T9's GDS (sign-off lvs), because the ECO stage wrote
-its database after extraction, which drops the router's patches (fixed in
-the flow and repeated as T9b, lvs not yet run on it), the top's whole sign-off run with DRC and the function
-checks, and hold repair on a routed database. Also open: the top's
-synthesized size (53,707 cells without buffers and ties against the size
-bar of 48,000) and the blended-fill goal, both in `signoff/pending`, and the
-total cell count, which is 1.6 times the specification's figure.
+registers 53.8 ps late in flat timing, shift-mode hold in flat timing);
+hold repair on a routed database; the sign-off rtl check at the top (758
+registers differ over random cycles, cause not found) and its crossings
+check; four nets open in T9's GDS, because the ECO stage wrote its database
+after extraction, which drops the router's patches (fixed in the flow and
+repeated as T9b, whose lvs has not run yet); the top's whole sign-off run
+with DRC and the function checks. Also open: the top's synthesized size
+(53,707 cells without buffers and ties against the size bar of 48,000) and
+the blended-fill goal, both in `signoff/pending`, and the total cell count,
+which is 1.6 times the specification's figure.
 
 The function figures come from the sign-off function checks on the RTL of
 commit 8beb247.
