@@ -264,9 +264,18 @@ second session applies to the routed database as read (4f92304). Run T9b
 repeats T9's ECO and final stages that way, in a folder of its own: one
 swap again, 116,894 patch rectangles in the final DEF, no joined path in
 the GDS merge, and a final report of -6.5 ps setup and -9.7 ps hold (the
-patches add a little load). Sign-off lvs on T9b was started but had not
-finished at landing, so the fix is shown by the DEF and the merge log
-only. P8 must pass the ECO and final stages again too.
+patches add a little load). Sign-off lvs on T9b (run of its own) finds every
+database wire in the GDS, and 2 of the 4 nets still open:
+
+::
+
+   fail opens: 2 of 73387 nets open: net10078 (place10074/A on M1 at
+   145.189 85.518 um does not reach place10075/A), net10086 (place10085/A
+   on M1 at 164.520 72.558 um does not reach place10073/A)
+
+These two nets' drivers are among those that extraction left without
+parasitics, so their routing in the database itself is suspect, although
+the router reported no violation. P8 must pass the ECO and final stages again too.
 
 The sign-off rtl check reports that 758 of 15,393 registers' next states
 and the output ``tex_miss_valid`` differ from the RTL over random cycles,

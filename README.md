@@ -51,9 +51,8 @@ extraction, flat setup -28.3 ps on the partition reset, u_part3's port
 registers 53.8 ps late in flat timing, shift-mode hold in flat timing);
 hold repair on a routed database; the sign-off rtl check at the top (758
 registers differ over random cycles, cause not found) and its crossings
-check; four nets open in T9's GDS, because the ECO stage wrote its database
-after extraction, which drops the router's patches (fixed in the flow and
-repeated as T9b, whose lvs has not run yet); the top's whole sign-off run
+check; two nets open in T9b's GDS (sign-off lvs; T9 had four, and lost wires,
+because the ECO stage then wrote its database after extraction); the top's whole sign-off run
 with DRC and the function checks. Also open: the top's synthesized size
 (53,707 cells without buffers and ties against the size bar of 48,000) and
 the blended-fill goal, both in `signoff/pending`, and the total cell count,
