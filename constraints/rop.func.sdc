@@ -48,4 +48,13 @@ set_false_path -hold -from [get_ports reg_rst_n]
 # pin would need (200 ps), and the chain end keeps the rest of the cycle for
 # its wire to the left edge.
 set_case_analysis 0 [get_ports {scan_in[*]}]
-budget_outputs $core 200 [get_ports {scan_out[*]}]
+
+# Each scan output is budgeted on the clock of its chain. Chain 39 ends on a
+# reg_clk flop, and a clk budget would add a false reg_clk to clk crossing at
+# its pin.
+set core_chains {}
+for {set chain 0} {$chain < 39} {incr chain} {
+  lappend core_chains $chain
+}
+budget_outputs $core 200 [get_ports [lmap chain $core_chains {string cat scan_out\[$chain\]}]]
+budget_outputs $register 200 [get_ports {scan_out[39]}]

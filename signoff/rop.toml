@@ -82,7 +82,8 @@ reason = "asynchronous reset pins, released through a synchronizer in their own 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_registers.req_level", "u_registers.core_ack"]
-reason = "four-phase request and acknowledge levels between reg_clk and clk"
+gated_by = ["u_reset.rst_register_n"]
+reason = "four-phase request and acknowledge levels between reg_clk and clk, whose two clk stages take the synchronous clear u_reset.rst_register_n, a clk register of the core reset tree that changes only in a core reset"
 
 [[crossing]]
 scheme = "qualified"
