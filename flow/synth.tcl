@@ -20,16 +20,27 @@ foreach {name value} $::env(SYNTH_PARAMETERS) {
 read_slang {*}$slang_args {*}$::env(RTL_FILES)
 setattr -unset init
 hierarchy -check -top $top
+yosys proc
+
+# REGISTER ARRAYS
+# Arrays are mapped to flops word by word here, ahead of the memory passes
+# in synth. Those widen an array and merge its words (credit[0] to credit[7]
+# came out as two 16-bit words), and the sign-off rtl check then cannot pair
+# the flops with the RTL's.
+memory_collect
+memory_map
 
 # REGISTERS KEPT APART
 # Equal registers that the floorplan places apart, such as the corridor
 # copies for each pair of partitions and the reset tree's register for each
-# unit, would otherwise be merged into one flop with a long wire.
+# unit, would otherwise be merged into one flop with a long wire. The kept
+# flops are split into single bits, because wreduce still narrows a kept
+# register whose bits all take one input (rst_part_n).
 if {[llength $::env(KEEP_REGISTERS)]} {
-  yosys proc
   set outputs [lmap pattern $::env(KEEP_REGISTERS) {string cat w: $pattern}]
   select -count {*}$outputs %u %ci1 t:\$*dff* %i
   setattr -set keep 1 {*}$outputs %u %ci1 t:\$*dff* %i
+  simplemap a:keep t:\$*dff* %i
 }
 
 # GENERIC SYNTHESIS
