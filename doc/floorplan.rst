@@ -215,6 +215,21 @@ the partition's M2 use fell to 44% of a smaller resource and M4 and M5 took
 the rest, and the first pass left 8,695 violations, which the router cleared
 in four more passes.
 
+The partition chains are timed at the tree on wires estimated on M5, and
+the routed wires of the longer chains come out slower. After global routing
+in T9, the partitions' registers arrived 18.5 ps ahead of (u_part0) to
+29.0 ps behind (u_part3) the top's mean at SS, and 22.6 ps ahead to 35.3 ps
+behind after detailed routing. The global route stage therefore times the
+chains again on the global routes. Delay buffers at the root of the
+register tree first cover the latest partition, and then delay buffers at
+the start of each early chain bring it back. One BUFx24 moves a pin by
+about 25 ps at SS, so the pins are set to within 14 ps, and the rest of the
+port skew budget (46.9 ps) is left to the partition's own port registers.
+
+Hold repair at global route keeps a margin of 16 ps at the top, against
+5 ps at the tree. T9 met hold there with 4.7 ps to spare, and extraction
+after detailed routing found -9.7 ps on corridor registers.
+
 The router runs with a fixed seed and a fixed thread count, so a run
 repeats exactly. Fill goes in after routing and uses fillers only, of the
 same Vt as their neighbours, since the kit's decap cells carry first-metal

@@ -57,15 +57,17 @@ if {$setup_after < 0 || $hold_after < 0} {
 
 # ROUTED DATABASE
 # Extraction drops the router's patches, so the swaps are applied to the
-# routed database as read, in a session of its own.
+# routed database as read, in a session of its own. That session must not
+# open an incremental global route. Its end removes the detailed wires of
+# every net on a swapped cell, even where the swap was undone (T9b lost
+# net10078 and net10086 this way). A session without a global router takes
+# the swaps without the callback crash.
 set script [open $level_dir/5_3_eco_swaps.tcl w]
 puts $script "read_db $level_dir/5_2_route.odb"
-puts $script "global_route -start_incremental"
 foreach swap $swaps {
   lassign $swap name master
   puts $script "\[\[ord::get_db_block\] findInst [list $name]\] swapMaster \[\[ord::get_db\] findMaster $master\]"
 }
-puts $script "global_route -end_incremental"
 puts $script "write_db $level_dir/5_3_eco.odb"
 close $script
 exec openroad -no_init -no_splash -exit $level_dir/5_3_eco_swaps.tcl >@ stdout 2>@ stderr

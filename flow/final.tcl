@@ -1,5 +1,14 @@
 source flow/load.tcl
+source flow/opens.tcl
 load_design $level_dir/5_3_eco.odb
+
+# OPEN NETS
+# The ECO session edits the routed database, so its wires are traced again.
+set opens [check_routed_opens]
+if {[llength $opens]} {
+  error "[llength $opens] nets open in 5_3_eco.odb"
+}
+
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
 

@@ -1,4 +1,5 @@
 source flow/load.tcl
+source flow/clock.tcl
 load_design $level_dir/4_cts.odb
 set ::flow_test_free 1
 set ::clock_tree_built 1
@@ -15,8 +16,101 @@ pin_access
 global_route -congestion_iterations 50 -verbose \
   -congestion_report_file $level_dir/reports/5_1_congestion.rpt
 
-# REPAIR ON ROUTED PARASITICS
+# PARTITION CLOCK PINS ON ROUTED WIRES
+# The tree step timed each partition's clock chain on wires estimated on
+# M5. Routed, the longer chains come out later (T9: 47 ps at SS between
+# u_part0 and u_part3 after global route, 58 ps after detailed route), so
+# the chains are timed again here. Delay buffers at the register tree's
+# root first cover the latest pin, and delay buffers at the start of each
+# early chain then bring it back to the registers' mean less the
+# partition's insertion delay. A delay buffer moves a pin by about 25 ps at
+# SS, so the tolerance must exceed half of that or the two steps undo each
+# other.
+proc block_clock_offsets {pins corner} {
+  set mean [mean_clock_arrival clk $corner]
+  set offsets {}
+  foreach iterm $pins {
+    set inst [$iterm getInst]
+    set name [$inst getName]/[[$iterm getMTerm] getName]
+    set insertion [block_insertion_delay [[$inst getMaster] getName] $corner]
+    dict set offsets $iterm [expr {[clock_arrival_at $name $corner] + $insertion - $mean}]
+  }
+  return $offsets
+}
+
+proc chain_head {iterm port_net} {
+  set net [$iterm getNet]
+  while {$net ne $port_net} {
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq ""} {
+      error "clock: [$net getName] has no driver on the way to the clock port"
+    }
+    set head $driver
+    set net [[$driver findITerm A] getNet]
+  }
+  return $head
+}
+
 estimate_parasitics -global_routing
+set block [ord::get_db_block]
+set block_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $::env(BLOCKS)} {
+    lappend block_pins [$inst findITerm clk]
+  }
+}
+set port_net [[$block findBTerm clk] getNet]
+set delay_master [[ord::get_db] findMaster $::env(CTS_ROOT_BUFFER)]
+set tolerance $::env(BLOCK_CLOCK_TOLERANCE)
+set chains_started 0
+for {set round 0} {[llength $block_pins] && $round < 12} {incr round} {
+  set offsets [block_clock_offsets $block_pins SS]
+  set late [tcl::mathfunc::max {*}[dict values $offsets]]
+  puts "clock: round $round, partition pins from the registers' mean at SS:[join [lmap {iterm offset} $offsets {format { %s %.1f ps} [[$iterm getInst] getName] $offset}] {}]"
+  set root_delay [expr {!$chains_started && $late > $tolerance}]
+  set early [dict filter $offsets script {iterm offset} {expr {$offset < -$tolerance}}]
+  if {!$root_delay && ![dict size $early]} break
+
+  set heads [lmap iterm $block_pins {chain_head $iterm $port_net}]
+  global_route -start_incremental
+  if {$root_delay} {
+    set root_sinks {}
+    foreach iterm [$port_net getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getInst] ni $heads} {
+        lappend root_sinks $iterm
+      }
+    }
+    insert_clock_delay $root_sinks $delay_master clkdelay_route_root_$round \
+      [[[lindex $root_sinks 0] getInst] getLocation]
+  } else {
+    set chains_started 1
+    foreach iterm [dict keys $early] {
+      set head [chain_head $iterm $port_net]
+      set name [regsub -all {[^A-Za-z0-9]} [[$iterm getInst] getName] _]
+      insert_clock_delay [list [$head findITerm A]] $delay_master clkdelay_route_${name}_$round \
+        [$head getLocation]
+    }
+  }
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+}
+
+# Repair refuses the parasitics of an incremental route (EST-0104), so the
+# design is routed again from scratch once delays went in. The port budgets
+# follow the delays without reading the constraints again, since each
+# counts from a register picked near the mean.
+if {$round > 0} {
+  global_route -congestion_iterations 50 -verbose
+  estimate_parasitics -global_routing
+}
+
+# REPAIR ON ROUTED PARASITICS
 repair_design
 global_route -start_incremental
 detailed_placement
@@ -24,7 +118,7 @@ global_route -end_incremental
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -max_utilization 75
 unset_dont_use $::env(HOLD_CELLS)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 20 -max_utilization 75
+repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) -max_buffer_percent 20 -max_utilization 75
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental

@@ -56,6 +56,9 @@ GATE_DELAY_STEP := 25
 BLOCK_CLOCK_SPACING := 60
 SETUP_MARGIN := 5
 HOLD_MARGIN := 5
+# T9 met hold at global route with 4.7 ps to spare, and extraction found
+# -9.7 ps on corridor registers, so hold repair there keeps 16 ps.
+ROUTE_HOLD_MARGIN := 16
 
 # ROUTING
 # Global routing keeps most of M2 and M3 free, where the detailed router's

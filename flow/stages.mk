@@ -111,11 +111,16 @@ $(LEVEL_DIR)/4_cts.odb: $(LEVEL_DIR)/4_cts.sha $(FF_LIBS) | $(LOGS)
 	$(call openroad,flow/cts.tcl,4_cts)
 
 # GLOBAL ROUTE
+# Hold repair here takes its own margin, since extraction can find less
+# hold slack than the global routes gave. Partition clock pins are timed
+# again on the global routes to within BLOCK_CLOCK_TOLERANCE ps.
+ROUTE_HOLD_MARGIN ?= $(HOLD_MARGIN)
+BLOCK_CLOCK_TOLERANCE ?= 14
 GRT_SETTINGS := ROUTING_ADJUSTMENT MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER \
-  SETUP_MARGIN HOLD_MARGIN HOLD_CELLS SDC DONT_USE CORNERS
+  SETUP_MARGIN ROUTE_HOLD_MARGIN HOLD_CELLS BLOCKS BLOCK_CLOCK_TOLERANCE CTS_ROOT_BUFFER SDC DONT_USE CORNERS
 $(LEVEL_DIR)/5_1_grt.sha $(LEVEL_DIR)/5_1_grt.odb: private CORNERS := SS FF
 $(LEVEL_DIR)/5_1_grt.sha: $(LEVEL_DIR)/4_cts.odb FORCE
-	@$(call stamp,$(GRT_SETTINGS),$(LEVEL_DIR)/4_cts.odb flow/grt.tcl flow/load.tcl $(SDC_FILES) $(FLOW_TEST_SDC))
+	@$(call stamp,$(GRT_SETTINGS),$(LEVEL_DIR)/4_cts.odb $(call block_libs,SS) flow/grt.tcl flow/clock.tcl flow/load.tcl $(SDC_FILES) $(FLOW_TEST_SDC))
 
 $(LEVEL_DIR)/5_1_grt.odb: $(LEVEL_DIR)/5_1_grt.sha | $(LOGS)
 	$(call openroad,flow/grt.tcl,5_1_grt)
@@ -123,7 +128,7 @@ $(LEVEL_DIR)/5_1_grt.odb: $(LEVEL_DIR)/5_1_grt.sha | $(LOGS)
 # DETAILED ROUTE
 ROUTE_SETTINGS := MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER THREADS
 $(LEVEL_DIR)/5_2_route.sha: $(LEVEL_DIR)/5_1_grt.odb FORCE
-	@$(call stamp,$(ROUTE_SETTINGS),$(LEVEL_DIR)/5_1_grt.odb flow/route.tcl flow/load.tcl)
+	@$(call stamp,$(ROUTE_SETTINGS),$(LEVEL_DIR)/5_1_grt.odb flow/route.tcl flow/opens.tcl flow/load.tcl)
 
 $(LEVEL_DIR)/5_2_route.odb: $(LEVEL_DIR)/5_2_route.sha | $(LOGS)
 	$(call openroad,flow/route.tcl,5_2_route)
@@ -151,7 +156,7 @@ BLOCK_GDS := $(foreach block,$(BLOCKS),$(BUILD)/$(block)/6_final.gds)
 FINAL_SETTINGS := FILL_CELLS SDC CORNERS RCX_RULES CELL_GDS BLOCK_GDS GDS_ALLOW_EMPTY
 $(LEVEL_DIR)/6_final.sha $(FINAL_VIEWS): private CORNERS := SS FF
 $(LEVEL_DIR)/6_final.sha: $(LEVEL_DIR)/5_3_eco.odb $(BLOCK_GDS) FORCE
-	@$(call stamp,$(FINAL_SETTINGS),$(LEVEL_DIR)/5_3_eco.odb $(BLOCK_GDS) flow/final.tcl flow/gds.py flow/image.py flow/load.tcl $(SDC_FILES))
+	@$(call stamp,$(FINAL_SETTINGS),$(LEVEL_DIR)/5_3_eco.odb $(BLOCK_GDS) flow/final.tcl flow/opens.tcl flow/gds.py flow/image.py flow/load.tcl $(SDC_FILES))
 
 $(FINAL_VIEWS) &: $(LEVEL_DIR)/6_final.sha | $(LOGS)
 	$(call openroad,flow/final.tcl,6_final)
