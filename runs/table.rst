@@ -240,7 +240,20 @@ the final stage. Each figure is from the last stage that the run reached.
      - 0 router; DRC deck not run
      - 71,235
 
+   * - P9
+     - pixel_pair
+     - 721c6f7 (synthesis with kept flops split), clean rebuild, 12 threads
+     - final views and sign-off run
+     - 30,351 synthesized
+     - 52%
+     - +14.4 extracted (sign-off +14.4)
+     - 0
+     - sign-off -8.4 (two port inputs)
+     - 0
+     - 0 router
+     - 6,834
+
 Records: ``synthesis-blend-units.rst`` (cell counts and the number of blend
 units), ``placement-trial.rst`` (runs P1 to T4), ``first-full-pass.rst``
 (runs P3 to P6 and T5), ``top-clock-tree.rst`` (the top's clock
-structure, runs P7, T6 to T8) and ``top-route.rst`` (runs P8, T9 and T9b).
+structure, runs P7, T6 to T8), ``top-route.rst`` (runs P8, T9 and T9b) and ``top-closure.rst`` (runs T9c, T10 and P9).

@@ -277,6 +277,16 @@ These two nets' drivers are among those that extraction left without
 parasitics, so their routing in the database itself is suspect, although
 the router reported no violation. P8 must pass the ECO and final stages again too.
 
+Correction, from a later check. The lost patches explain the seven missing
+M2 wires, but not the open nets. The open-net check written afterwards
+(``flow/opens.tcl``) finds both nets whole in T9b's routed database and
+open in its ECO database, and 4 open nets in T9's ECO database. The swap
+session ran inside ``global_route -start_incremental``, and the end of that
+incremental route removed every detailed wire of the nets on a swapped
+cell. The swap session no longer opens an incremental route; T9b's final
+views rebuilt that way have 0 of 73,387 nets open in sign-off lvs (see
+the top closure record).
+
 The sign-off rtl check reports that 758 of 15,393 registers' next states
 and the output ``tex_miss_valid`` differ from the RTL over random cycles,
 and that the three partition ``rst_n`` inputs differ:

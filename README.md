@@ -13,7 +13,10 @@ The design is **not signed off**. The partition `pixel_pair` gives SIGNOFF
 PASS in its own sign-off run (run P7, repeated on the frozen RTL). The top
 is routed with no router violation and has its GDS (runs T9 and T9b),
 but misses setup by 6.5 ps and hold by 9.7 ps after extraction and has had
-only part of its sign-off run. See `runs/top-route.rst`; the partition's picture is
+only part of its sign-off run. A clean rebuild of the partition with the
+current synthesis script (run P9) misses hold by 8.4 ps on two port inputs
+and the slew limit on two pins, and its outline came out smaller than the
+frozen one (`runs/top-closure.rst`). See `runs/top-route.rst`; the partition's picture is
 `runs/pixel_pair_final.png`.
 
 ## Targets and results
@@ -49,10 +52,9 @@ flow's reports and the project's own checks.
 What is open: the top's timing (setup -6.5 ps and hold -9.7 ps after
 extraction, flat setup -28.3 ps on the partition reset, u_part3's port
 registers 53.8 ps late in flat timing, shift-mode hold in flat timing);
-hold repair on a routed database; the sign-off rtl check at the top (758
-registers differ over random cycles, cause not found) and its crossings
-check; two nets open in T9b's GDS (sign-off lvs; T9 had four, and lost wires,
-because the ECO stage then wrote its database after extraction); the top's whole sign-off run
+hold repair on a routed database; a top built with the fixed synthesis script, crossings constraints and ECO swap session (the
+rtl, crossings and lvs misses of T9 and T9b have their causes found and fixed, each shown on a placed or rebuilt top
+only); the top's whole sign-off run
 with DRC and the function checks. Also open: the top's synthesized size
 (53,707 cells without buffers and ties against the size bar of 48,000) and
 the blended-fill goal, both in `signoff/pending`, and the total cell count,
