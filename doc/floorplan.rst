@@ -42,6 +42,13 @@ to 116.64 um, a multiple of 2.16 um, where the rows (0.27 um) meet the site
 and M5 track grid (0.432 um). A margin of 1.08 um on every side holds the pins
 and the end caps, so the partition outline is 118.80 x 118.80 um.
 
+This outline is frozen with the RTL. The floorplan script still applies the
+rule above to each synthesis, prints the side it derives, and keeps the
+frozen core of 116.64 um (``CORE_SIDE``); a netlist that would need more
+stops the floorplan. The synthesis that maps register arrays word by word
+and splits kept flops gives 30,347 cells and 4,357 um2, for a derived core
+of 114.48 um, inside the frozen one.
+
 The growth term is measured. The first partition run with a clock tree and
 global route (run P3 in the run table) grew the cells from 4,381 um2 after
 synthesis to 5,773 um2 at global route, 27% after the hold buffers are taken

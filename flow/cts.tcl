@@ -35,7 +35,7 @@ if {[llength $block_clocks]} {
 report_clock_skew -digits 1
 
 # REPAIR
-repair_design
+repair_design -slew_margin $::env(SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -max_utilization 75
 unset_dont_use $::env(HOLD_CELLS)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 20 -max_utilization 75

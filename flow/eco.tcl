@@ -30,19 +30,109 @@ foreach inst [$block getInsts] {
 puts [format "ECO: before, setup %.1f ps, hold %.1f ps" $setup_before $hold_before]
 
 # REPAIR
-# Setup is repaired by swapping cells on the failing paths to a faster Vt.
-# Every Vt of a cell has the same footprint and pins, so placement and
-# wiring stay as they are. Hold repair would need new buffers and new
-# wiring, and the router's incremental mode broke down on trials (hundreds
-# of thousands of violations on a partition), so a hold miss is only
-# reported here and left to sign-off. The swaps run inside an incremental
-# global route, without which the router's callback on each swap crashes.
+# Setup is repaired by swapping cells on the failing paths to a faster Vt,
+# and hold by swapping cells on the failing paths to a slower one. Every Vt
+# of a cell has the same footprint and pins, so placement and wiring stay
+# as they are. New hold buffers would need new wiring, and the router's
+# incremental mode broke down on trials (hundreds of thousands of
+# violations on a partition). The swaps run inside an incremental global
+# route, without which the router's callback on each swap crashes.
+global_route -start_incremental
 if {$setup_before < 0} {
-  global_route -start_incremental
   repair_timing -setup -setup_margin 0 -sequence vt_swap -skip_pin_swap -skip_gate_cloning \
     -skip_buffer_removal -skip_buffering
-  global_route -end_incremental
 }
+
+# The next slower Vt of a cell, or "" where it has none.
+proc slower_master {master} {
+  set name [$master getName]
+  foreach {from to} {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R} {
+    if {[string match *$from $name]} {
+      set slower [[ord::get_db] findMaster [string range $name 0 end-[string length $from]]$to]
+      return [expr {$slower eq "NULL" ? "" : $slower}]
+    }
+  }
+  return ""
+}
+
+# The worst setup slack at a cell's outputs, in ps.
+proc setup_slack_at {inst} {
+  set worst 1e9
+  foreach pin [get_pins -quiet -of_objects $inst -filter "direction==output"] {
+    set slack [get_property $pin slack_max]
+    if {$slack ne "" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+# Each round takes every endpoint that misses hold and swaps the cell on its
+# path nearest the endpoint that can still go slower, as long as the setup
+# slack through that cell stays at SETUP_MARGIN or more. A swap that would
+# break that is undone and the cell is not tried again. The paths' cells
+# are listed before any swap, since a swap retimes the design and frees the
+# path objects.
+set tried {}
+set hold_swaps 0
+for {set round 0} {$round < 40} {incr round} {
+  set paths {}
+  foreach path_end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+    # The path's pins run from the endpoint back to the startpoint and on
+    # into the launching clock; the walk stops at the launching register
+    # or at a clock net, so that no clock buffer is swapped.
+    set cells {}
+    set first 1
+    foreach pin [[$path_end path] pins] {
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "" || $iterm eq "NULL"} continue
+      set db_inst [$iterm getInst]
+      set master [$db_inst getMaster]
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} break
+      if {[$master isSequential]} {
+        if {$first} {
+          set first 0
+          continue
+        }
+        break
+      }
+      set first 0
+      if {[$master getType] ne "CORE"} break
+      set name [$db_inst getName]
+      if {![dict exists $cells $name]} {
+        dict set cells $name [get_cells -of_objects $pin]
+      }
+    }
+    lappend paths $cells
+  }
+  if {![llength $paths]} break
+  set swapped 0
+  foreach cells $paths {
+    dict for {name inst} $cells {
+      if {[dict exists $tried $name]} continue
+      set db_inst [$block findInst $name]
+      set master [$db_inst getMaster]
+      set slower [slower_master $master]
+      if {$slower eq ""} {
+        dict set tried $name 1
+        continue
+      }
+      $db_inst swapMaster $slower
+      if {[setup_slack_at $inst] < $::env(SETUP_MARGIN)} {
+        $db_inst swapMaster $master
+        dict set tried $name 1
+        continue
+      }
+      incr hold_swaps
+      incr swapped
+      break
+    }
+  }
+  if {!$swapped} break
+}
+global_route -end_incremental
+puts [format "ECO: %d hold swaps to a slower Vt in %d rounds" $hold_swaps $round]
 set swaps {}
 foreach inst [$block getInsts] {
   if {[$inst getMaster] ne [dict get $masters [$inst getName]]} {

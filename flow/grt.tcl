@@ -111,7 +111,7 @@ if {$round > 0} {
 }
 
 # REPAIR ON ROUTED PARASITICS
-repair_design
+repair_design -slew_margin $::env(SLEW_MARGIN)
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental

@@ -10,7 +10,10 @@ CLOCK_PERIOD := 938
 ABC_SCRIPT := $(FLOW_HOME)/scripts/abc_speed.script
 
 # FLOORPLAN
-# The outline follows each synthesis by the rule in doc/floorplan.rst.
+# The outline follows each synthesis by the rule in doc/floorplan.rst up to
+# the RTL freeze, and keeps the side derived then (core 116.64 um, outline
+# 118.80 um) from there on; the rule still runs and must not exceed it.
+CORE_SIDE := 116.64
 TARGET_UTILIZATION := 0.54
 AREA_GROWTH := 1.30
 HOLD_BUFFERS_PER_INPUT := 5
@@ -36,6 +39,9 @@ SCAN_CHAIN_LENGTH := 1500
 # than alone, so the partition keeps 10 ps of hold margin.
 SETUP_MARGIN := 5
 HOLD_MARGIN := 10
+# P9 met hold at global route with 3.2 ps left on two port inputs, and
+# extraction found -8.4 ps there, so hold repair at global route keeps 16 ps.
+ROUTE_HOLD_MARGIN := 16
 
 # ROUTING
 # Global routing keeps most of M2 and M3 free, where the detailed router's

@@ -26,11 +26,23 @@ foreach inst [$block getInsts] {
 }
 set hold_area [expr {$sram_inputs * $::env(HOLD_BUFFERS_PER_INPUT) * [area_of [[ord::get_db] findMaster $::env(HOLD_BUFFER)]]}]
 set routed_area [expr {$cell_area * $::env(AREA_GROWTH) + $hold_area + $sram_area}]
-set side [expr {2.16 * ceil(sqrt($routed_area / $::env(TARGET_UTILIZATION)) / 2.16)}]
+set derived_side [expr {2.16 * ceil(sqrt($routed_area / $::env(TARGET_UTILIZATION)) / 2.16)}]
+puts [format "outline: cells %.0f um2, hold buffers %.0f um2 for %d SRAM inputs, SRAMs %.0f um2, derived core %.2f um" \
+  $cell_area $hold_area $sram_inputs $sram_area $derived_side]
+# Since the RTL freeze the core keeps the side frozen then (CORE_SIDE), so
+# that the top and the sign-off record keep one outline. A netlist that
+# would need a larger core stops the floorplan.
+if {$::env(CORE_SIDE) ne ""} {
+  set side $::env(CORE_SIDE)
+  if {$derived_side > $side + 1e-6} {
+    error [format "outline: the netlist needs a %.2f um core, more than the frozen %.2f um" $derived_side $side]
+  }
+  puts [format "outline: core fixed at the frozen %.2f um" $side]
+} else {
+  set side $derived_side
+}
 set margin $::env(CORE_MARGIN)
 set die_side [expr {$side + 2 * $margin}]
-puts [format "outline: cells %.0f um2, hold buffers %.0f um2 for %d SRAM inputs, SRAMs %.0f um2, core %.2f um" \
-  $cell_area $hold_area $sram_inputs $sram_area $side]
 initialize_floorplan -site $::env(SITE) -die_area [list 0 0 $die_side $die_side] \
   -core_area [list $margin $margin [expr {$margin + $side}] [expr {$margin + $side}]]
 source $::env(MAKE_TRACKS)
