@@ -7,14 +7,8 @@ read_constraints $::env(SDC)
 read_constraints $::env(FLOW_TEST_SDC)
 
 # GLOBAL ROUTE
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-  -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
-foreach {layer adjustment} $::env(ROUTING_ADJUSTMENT) {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-pin_access
-global_route -congestion_iterations 50 -verbose \
-  -congestion_report_file $level_dir/reports/5_1_congestion.rpt
+source flow/groute.tcl
+route_globally
 
 # PARTITION CLOCK PINS ON ROUTED WIRES
 # The tree step timed each partition's clock chain on wires estimated on
@@ -101,36 +95,14 @@ for {set round 0} {[llength $block_pins] && $round < 12} {incr round} {
   estimate_parasitics -global_routing
 }
 
-# Repair refuses the parasitics of an incremental route (EST-0104), so the
-# design is routed again from scratch once delays went in. The port budgets
-# follow the delays without reading the constraints again, since each
-# counts from a register picked near the mean.
+# Repair refuses the parasitics once an incremental route has run in the
+# session (EST-0104, in T11 even after a full route again), so a tree that
+# changed here is written out and repaired in a session of its own, which
+# routes it again from scratch and reads the constraints anew.
 if {$round > 0} {
-  global_route -congestion_iterations 50 -verbose
-  estimate_parasitics -global_routing
+  write_db $level_dir/5_1_grt_clock.odb
+  exec openroad -no_init -no_splash -exit flow/grt_repair.tcl >@ stdout 2>@ stderr
+} else {
+  set ::grt_session 1
+  source flow/grt_repair.tcl
 }
-
-# REPAIR ON ROUTED PARASITICS
-repair_design -slew_margin $::env(SLEW_MARGIN)
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental
-estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -max_utilization 75
-unset_dont_use $::env(HOLD_CELLS)
-repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) -max_buffer_percent 20 -max_utilization 75
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental
-check_placement -verbose
-global_connect
-check_supplies
-
-# REPORTS
-estimate_parasitics -global_routing
-report_stage 5_1_grt
-sta::redirect_file_begin $level_dir/reports/5_1_grt_hold.rpt
-report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -digits 1
-report_worst_slack -min -digits 1
-sta::redirect_file_end
-write_db $level_dir/5_1_grt.odb

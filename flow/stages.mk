@@ -124,7 +124,7 @@ GRT_SETTINGS := SLEW_MARGIN ROUTING_ADJUSTMENT MIN_ROUTING_LAYER MAX_ROUTING_LAY
   SETUP_MARGIN ROUTE_HOLD_MARGIN HOLD_CELLS BLOCKS BLOCK_CLOCK_TOLERANCE CTS_ROOT_BUFFER SDC DONT_USE CORNERS
 $(LEVEL_DIR)/5_1_grt.sha $(LEVEL_DIR)/5_1_grt.odb: private CORNERS := SS FF
 $(LEVEL_DIR)/5_1_grt.sha: $(LEVEL_DIR)/4_cts.odb FORCE
-	@$(call stamp,$(GRT_SETTINGS),$(LEVEL_DIR)/4_cts.odb $(call block_libs,SS) flow/grt.tcl flow/clock.tcl flow/load.tcl $(SDC_FILES) $(FLOW_TEST_SDC))
+	@$(call stamp,$(GRT_SETTINGS),$(LEVEL_DIR)/4_cts.odb $(call block_libs,SS) flow/grt.tcl flow/groute.tcl flow/grt_repair.tcl flow/clock.tcl flow/load.tcl $(SDC_FILES) $(FLOW_TEST_SDC))
 
 $(LEVEL_DIR)/5_1_grt.odb: $(LEVEL_DIR)/5_1_grt.sha | $(LOGS)
 	$(call openroad,flow/grt.tcl,5_1_grt)

@@ -252,8 +252,20 @@ the final stage. Each figure is from the last stage that the run reached.
      - 0
      - 0 router
      - 6,834
+   * - P10
+     - pixel_pair
+     - 9b9f936 (core fixed at the frozen 116.64 um), clean rebuild, 12 threads
+     - final views and sign-off run
+     - 30,351 synthesized
+     - 51%
+     - +7.3 extracted
+     - 0
+     - sign-off -3.2 (26 texel return inputs)
+     - 0
+     - 0 router
+     - 6,967
 
 Records: ``synthesis-blend-units.rst`` (cell counts and the number of blend
 units), ``placement-trial.rst`` (runs P1 to T4), ``first-full-pass.rst``
 (runs P3 to P6 and T5), ``top-clock-tree.rst`` (the top's clock
-structure, runs P7, T6 to T8), ``top-route.rst`` (runs P8, T9 and T9b) and ``top-closure.rst`` (runs T9c, T10 and P9).
+structure, runs P7, T6 to T8), ``top-route.rst`` (runs P8, T9 and T9b) and ``top-closure.rst`` (runs T9c, T10, P9, P10, P11 and T11).

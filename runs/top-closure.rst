@@ -105,3 +105,65 @@ A fresh clone of 721c6f7 passed CI with an empty HOME: 8 passed, 0 failed,
 
 Not run: the top past placement, flat timing, port skew, scan shift and the
 four-state run on new databases, and the whole top sign-off run.
+
+Partition at the frozen outline (P10)
+-------------------------------------
+
+The partition's core is now fixed at the frozen 116.64 um (``CORE_SIDE``).
+The floorplan still derives the side from synthesis, 114.48 um for the
+30,347 cells of the current netlist, and stops where a netlist would need
+more; with ``CORE_SIDE=110.16`` it stopped as it should. Design repair keeps
+a 10% slew margin, hold repair at global route keeps 16 ps, and the ECO
+stage now also swaps the data-path cells of hold misses to a slower Vt
+where setup keeps its margin.
+
+``make rop-final THREADS=12`` from 9b9f936 on an empty build folder built
+the partition to GDS and its views in 85 minutes (17:59 to 19:24, synthesis
+of both levels side by side). Flow reports: setup +7.3 ps and hold
+-13.4 ps extracted before the ECO, -11.3 ps after its 134 swaps; 0 router
+violations, 0 open nets; SLVT 9.7%, utilization 51%. The whole
+``signoff run signoff/pixel_pair.toml -j 3`` (build/so_p10):
+
+::
+
+   SIGNOFF FAIL pixel_pair (not signed off): 25 passed; failed: electrical;
+   open: slack, record
+   fail pending/*: nothing fails under the pending row
+   pixel_pair:electrical: remove the row
+   fail hold/func/FF: -0.003222 ns (at least 0), texel_data[2] to
+   texel_d_q[2]$_DFF_P_/D; 26 of 13625 endpoints miss, by 0.04046 ns in all
+   fail synth_cells: 30347, recorded as 31162 (within 623)
+   fail wire_length_um: 1.8957e+05, recorded as 1.9451e+05 (within 3.89e+03)
+
+The slew margin cleared the electrical miss, and its pending row is gone.
+The die is back at the recorded 14,113 um2. The record still differs in
+cell count and wire length, both from the synthesis change, and is to be
+rewritten by the first partition run that passes.
+
+The 26 hold misses are all texel return inputs. Their port registers hang
+on ``clkbuf_leaf_44_clk_regs``, at the far end of a level-two branch whose
+buffer drives 17 leaves along the bottom edge. On global routes those
+registers come 32.4 ps after the mean at FF (199.2 ps against 166.8 ps).
+Two things keep the flow from repairing them:
+
+* The flow times SS and FF in one session, and ``at_mean_arrival`` then
+  picks the register nearest the mean at both corners together. In P10
+  that register is 14.6 ps after the mean at SS and 18.7 ps before it at
+  FF, so the flow reads the inputs' setup and hold both tighter than
+  sign-off, which picks the reference at each corner alone.
+* Hold repair at global route went 200 iterations without a buffer on
+  ``texel_proc_q[1]``: the hold cells cost about 100 ps at SS, and the
+  input had 79 ps of setup slack in the flow's reading.
+
+The ECO's Vt swaps gain little here. An input path holds its pin buffer
+and one HB4 hold cell that is already RVT, and the pin buffer's swap from
+LVT to RVT adds about 1.4 ps at FF.
+
+A trial on P10's tree (P11, in a folder of its own, not kept) moved the port
+registers again at global route: registers more than 15 ps off the mean at
+SS or FF, a late group on a leaf fed one level further up the tree. It
+moved 61 registers to 6 new leaves (13 tried, 7 undone), and the worst
+offset rose from 33.0 ps to 38.4 ps at ``res_par_q``, since the new leaves
+load the net above their old ones and delay its other leaves. The trial
+then stopped in repair with EST-0104, as T11 did (below). The flow keeps
+P10's tree step; the fix for the texel port registers remains open.
