@@ -167,3 +167,24 @@ offset rose from 33.0 ps to 38.4 ps at ``res_par_q``, since the new leaves
 load the net above their old ones and delay its other leaves. The trial
 then stopped in repair with EST-0104, as T11 did (below). The flow keeps
 P10's tree step; the fix for the texel port registers remains open.
+
+Top on P10's views (T11)
+------------------------
+
+``make rop-final THREADS=12`` went on from P10 to the top: floorplan,
+placement (setup -0.68 ps, SLVT 5.4%, 47% utilization) and the clock tree
+(184 delay buffers before 91 clock gates, register mean 479.1 ps at SS; 809
+port registers, 21 moved to 5 new leaf buffers, worst offset 47.1 ps at
+``u_resolve.resolve_valid``, against the 46.9 ps that sign-off allows after
+routing). The partition clock pins came out at 288.6 to 309.7 ps for a
+target of 296.1 ps.
+
+At global route the partition clock chains were timed again in four rounds
+(u_part0..3 from -12.4/+5.0/+16.7/+12.1 ps to +8.3/+2.1/-13.7/+5.5 ps
+off the registers' mean less the insertion delay, inside the 14 ps
+tolerance). Repair then stopped with EST-0104 (inconsistent parasitics
+state), although the design had been routed again from scratch after the
+incremental rounds. The stage now writes the re-timed tree and repairs it
+in a fresh session. The clock tree step was run again for that, since the
+port-register code had been changed and changed back meanwhile; it gave the
+same figures.

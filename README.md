@@ -9,14 +9,15 @@ an L-shaped top, `rop`, holding four copies of the hardened partition
 
 ![rop, routed (run T9)](runs/rop_final.png)
 
-The design is **not signed off**. The partition `pixel_pair` gives SIGNOFF
-PASS in its own sign-off run (run P7, repeated on the frozen RTL). The top
-is routed with no router violation and has its GDS (runs T9 and T9b),
-but misses setup by 6.5 ps and hold by 9.7 ps after extraction and has had
-only part of its sign-off run. A clean rebuild of the partition with the
-current synthesis script (run P9) misses hold by 8.4 ps on two port inputs
-and the slew limit on two pins, and its outline came out smaller than the
-frozen one (`runs/top-closure.rst`). See `runs/top-route.rst`; the partition's picture is
+The design is **not signed off**. The partition `pixel_pair` gave SIGNOFF
+PASS in its own sign-off run on the frozen RTL (run P7). A clean rebuild at
+the frozen outline with the current synthesis and flow (run P10) misses only
+hold, by 3.2 ps on 26 texel return inputs, and its record's cell count and
+wire length, which the synthesis change moved. The top was last routed, with
+no router violation and a GDS, in runs T9 and T9b, where it missed setup by
+6.5 ps and hold by 9.7 ps after extraction and had only part of its sign-off
+run; the top on P10's views (run T11) has not been routed yet. See
+`runs/top-closure.rst` and `runs/top-route.rst`; the partition's picture is
 `runs/pixel_pair_final.png`.
 
 ## Targets and results
@@ -29,14 +30,14 @@ flow's reports and the project's own checks.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Clock at SS, 0.63 V, 100 C | 0.938 ns, WNS >= 0 | pixel_pair +19.0 ps (sign-off slack check); rop -6.5 ps extracted (flow report, T9b), -28.3 ps in flat timing (own check, T9) | P7, T9, T9b |
-| Hold at FF | no violation | pixel_pair +0.6 ps (sign-off slack check); rop -9.7 ps extracted (flow report, corridor registers) | P7, T9 |
-| SLVT share | at most 32% of cells | pixel_pair 13.9%, rop 6.2% of logic cells (own check, routed) | P7, T9 |
-| Partition utilization | 54% | 50.9% routed (118.80 um square outline) | P7 |
+| Clock at SS, 0.63 V, 100 C | 0.938 ns, WNS >= 0 | pixel_pair +7.3 ps (sign-off slack check, P10; +19.0 ps in P7); rop -6.5 ps extracted (flow report, T9b), -28.3 ps in flat timing (own check, T9) | P10, P7, T9, T9b |
+| Hold at FF | no violation | pixel_pair -3.2 ps on 26 texel return inputs (sign-off slack check, P10; +0.6 ps in P7); rop -9.7 ps extracted (flow report, corridor registers) | P10, P7, T9 |
+| SLVT share | at most 32% of cells | pixel_pair 14.0% (P10), rop 6.2% of logic cells (own check, routed) | P10, T9 |
+| Partition utilization | 54% | 51.2% routed (own check; 118.80 um square outline, core fixed at 116.64 um) | P10 |
 | Channels between partitions | at most 10 um | 9.936 um (own check, routed top) | T9 |
-| Static IR drop | 2.5% (0.5% partition, 2.0% top) | pixel_pair 0.297% on VDD and on VSS (estimate: 3 mW SRAM figure); top not run | P7 |
-| Port registers of the partition | within 5% of the period of the mean | 19.2 ps at SS (sign-off clocks check); at the top, u_part3's +53.8 ps from the flat mean (own check), the others within 30.5 ps | P7, T9 |
-| Cells | about 112,000 | 181,704 synthesized kit cells (4 x 31,162 + 57,056) | synthesis of P7 and T9 |
+| Static IR drop | 2.5% (0.5% partition, 2.0% top) | pixel_pair 0.297% (sign-off ir check, P10; estimate: 3 mW SRAM figure); top not run | P10 |
+| Port registers of the partition | within 5% of the period of the mean | 27.6 ps at SS, 24.6 ps at FF (sign-off clocks check, P10); at the top, u_part3's +53.8 ps from the flat mean (own check), the others within 30.5 ps | P10, T9 |
+| Cells | about 112,000 | 178,217 synthesized kit cells (4 x 30,347 + 56,829) | synthesis of P10 and T11 |
 | SRAMs | 24 | 24 (16 tile buffers, 8 texture banks) | T9 |
 | Opaque fill | 8 pixels per clock | 8.000 | workload run |
 | Blended fill | 8 per clock with two blend units, 4 with one | 4.000 with one blend unit | workload run |
