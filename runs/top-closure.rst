@@ -188,3 +188,16 @@ incremental rounds. The stage now writes the re-timed tree and repairs it
 in a fresh session. The clock tree step was run again for that, since the
 port-register code had been changed and changed back meanwhile; it gave the
 same figures.
+
+In the tree step, hold repair found 10,482 endpoints under its 5 ps margin,
+inserted 862 buffers and stopped at -52.2 ps. The worst paths are
+scan-shift paths in the texture queue. Each runs from one entry's register
+to the next one's scan input, under clock gates with different delay
+chains in front (``u_texture.u_queue.head_entry[15]`` to
+``g_entry[37].entry_q[16]``). In the fresh session, repair on global routes
+took setup from -71.6 ps on 337 endpoints to -3.2 ps on one endpoint
+(937 resized, 312 buffers inserted). Hold repair then started on 6,214
+endpoints at -59.1 ps and had printed no further progress 70 minutes later.
+It was still running when the session closed, so T11 has no global-route
+database. Why the tree step's hold repair stopped at 862 buffers, where
+T9's flow needed 8,786 in all, is not yet known.
