@@ -403,35 +403,187 @@ proc align_port_registers {limit buffer_master corner} {
     $worst $worst_name]
 }
 
-proc balance_clock_gates {buffer_master corner step} {
+# CLOCK GROUPS
+# The tree builder balances the branches of its clock gates by its own
+# latency estimate and puts delay buffers in front of the branches that it
+# finds early. Timed with clock wires on M5, those buffers left some gated
+# groups 130 ps after the registers' median at SS (T11), so they are taken
+# out and the groups are balanced here on the same timing as the rest of the
+# flow. A group is a clock gate with every register below it, or a leaf
+# buffer of the ungated tree with its registers. An early group gets delay
+# buffers in front, one for each STEP ps.
+proc remove_tree_delay_buffers {} {
   set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster $buffer_master]
-  set arrivals [register_arrivals $corner]
-  set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
-  set gates 0
-  set added 0
+  set removed 0
   foreach inst [$block getInsts] {
-    if {![string match ICG* [[$inst getMaster] getName]]} continue
-    set clock_pin [$inst findITerm CLK]
-    if {[$clock_pin getNet] eq "NULL"} continue
+    if {![string match delaybuf_* [$inst getName]]} continue
+    set in_net [[$inst findITerm A] getNet]
+    set out_net [[$inst findITerm Y] getNet]
+    foreach sink [$out_net getITerms] {
+      if {[$sink getInst] eq $inst} continue
+      $sink disconnect
+      $sink connect $in_net
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $out_net
+    incr removed
+  }
+  puts "clock: $removed delay buffers of the tree builder removed"
+}
+
+proc clock_groups {} {
+  set block [ord::get_db_block]
+  set groups {}
+  foreach inst [$block getInsts] {
+    set master_name [[$inst getMaster] getName]
+    if {[string match ICG* $master_name]} {
+      if {[[$inst findITerm CLK] getNet] eq "NULL"} continue
+      set registers [reached_through_buffers [[$inst findITerm GCLK] getNet]]
+    } elseif {[string match BUF* $master_name]} {
+      set out [[$inst findITerm Y] getNet]
+      if {$out eq "NULL" || [$out getSigType] ne "CLOCK"} continue
+      set registers {}
+      foreach sink [$out getITerms] {
+        if {[$sink isInputSignal] && [regexp {^(SDF|DFF)} [[[$sink getInst] getMaster] getName]]} {
+          lappend registers [$sink getInst]
+        }
+      }
+      if {![llength $registers]} continue
+      # Below a clock gate the gate is the group
+      set driver_net [[$inst findITerm A] getNet]
+      set gated 0
+      for {set depth 0} {$depth < 20 && $driver_net ne "NULL"} {incr depth} {
+        set driver ""
+        foreach iterm [$driver_net getITerms] {
+          if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+          }
+        }
+        if {$driver eq ""} break
+        if {[string match ICG* [[$driver getMaster] getName]]} {
+          set gated 1
+          break
+        }
+        set driver_net [[$driver findITerm A] getNet]
+      }
+      if {$gated} continue
+    } else {
+      continue
+    }
+    dict set groups $inst $registers
+  }
+  return $groups
+}
+
+proc group_offsets {groups arrivals mean} {
+  set offsets {}
+  dict for {inst registers} $groups {
     set times {}
-    foreach reached [reached_through_buffers [[$inst findITerm GCLK] getNet]] {
-      set name [string map {\\ {}} [$reached getName]]
+    foreach register $registers {
+      set name [string map {\\ {}} [$register getName]]
       if {[dict exists $arrivals $name]} {
         lappend times [dict get $arrivals $name]
       }
     }
-    if {![llength $times]} continue
-    set count [expr {int(floor(($mean - [tcl::mathop::+ {*}$times] / [llength $times]) / $step + 0.5))}]
+    if {[llength $times]} {
+      dict set offsets $inst [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $mean}]
+    }
+  }
+  return $offsets
+}
+
+proc clock_input {inst} {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    return [$inst findITerm CLK]
+  }
+  return [$inst findITerm A]
+}
+
+proc balance_clock_groups {buffer_master corner step} {
+  set master [[ord::get_db] findMaster $buffer_master]
+  remove_tree_delay_buffers
+  estimate_parasitics -placement
+  set groups [clock_groups]
+  set arrivals [register_arrivals $corner]
+  set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+
+  # LATE PORT GATES
+  # A gate whose registers include port registers and come late is fed from
+  # the net above its driver, one level a round, where that brings them
+  # nearer. Only these gates are moved, since the port budgets bind them;
+  # moving every late gate loaded the upper nets and made other groups later
+  # (90th percentile at SS from 452 to 484 ps).
+  set ports [dict create]
+  foreach inst [port_registers] {
+    dict set ports $inst 1
+  }
+  set port_gates {}
+  dict for {inst registers} $groups {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    foreach register $registers {
+      if {[dict exists $ports $register]} {
+        lappend port_gates $inst
+        break
+      }
+    }
+  }
+  set lifted 0
+  for {set round 0} {$round < 4} {incr round} {
+    set offsets [group_offsets $groups $arrivals $mean]
+    set moves {}
+    foreach inst $port_gates {
+      if {![dict exists $offsets $inst] || [dict get $offsets $inst] < $step / 2.0} continue
+      set before [dict get $offsets $inst]
+      set pin [$inst findITerm CLK]
+      set driver ""
+      foreach iterm [[$pin getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
+      set old_net [$pin getNet]
+      $pin disconnect
+      $pin connect [[$driver findITerm A] getNet]
+      lappend moves [list $inst $pin $old_net $before]
+    }
+    if {![llength $moves]} break
+    estimate_parasitics -placement
+    set arrivals [register_arrivals $corner]
+    set offsets [group_offsets $groups $arrivals $mean]
+    set kept 0
+    foreach move $moves {
+      lassign $move inst pin old_net before
+      if {[dict exists $offsets $inst] && abs([dict get $offsets $inst]) < abs($before)} {
+        incr kept
+        continue
+      }
+      $pin disconnect
+      $pin connect $old_net
+    }
+    incr lifted $kept
+    if {$kept < [llength $moves]} {
+      estimate_parasitics -placement
+      set arrivals [register_arrivals $corner]
+    }
+    if {!$kept} break
+  }
+
+  # EARLY GROUPS
+  set delayed 0
+  set added 0
+  dict for {inst offset} [group_offsets $groups $arrivals $mean] {
+    set count [expr {int(floor(-$offset / $step + 0.5))}]
+    set pin [clock_input $inst]
     for {set index 0} {$index < $count} {incr index} {
-      set clock_pin [[insert_clock_delay [list $clock_pin] $master \
-        clkdelay_gate_${gates}_$index [$inst getLocation]] findITerm A]
+      set pin [[insert_clock_delay [list $pin] $master \
+        clkdelay_group_${delayed}_$index [$inst getLocation]] findITerm A]
       incr added
     }
-    incr gates [expr {$count > 0}]
+    incr delayed [expr {$count > 0}]
   }
   estimate_parasitics -placement
-  puts "clock: $added delay buffers in front of $gates clock gates, register mean [format %.1f $mean] ps"
+  puts "clock: [dict size $groups] groups, [llength $port_gates] with port registers, $lifted moves up the tree, $added delay buffers in front of $delayed groups, register mean [format %.1f $mean] ps"
 }
 
 proc reached_through_buffers {net} {

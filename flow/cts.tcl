@@ -24,7 +24,7 @@ read_constraints $::env(SDC)
 read_constraints $::env(FLOW_TEST_SDC)
 estimate_parasitics -placement
 if {$::env(GATE_DELAY_STEP) > 0} {
-  balance_clock_gates $::env(CTS_BUFFERS) SS $::env(GATE_DELAY_STEP)
+  balance_clock_groups $::env(CTS_BUFFERS) SS $::env(GATE_DELAY_STEP)
 }
 align_port_registers $::env(PORT_REGISTER_OFFSET) $::env(CTS_LEAF_BUFFER) SS
 if {[llength $block_clocks]} {
@@ -34,25 +34,10 @@ if {[llength $block_clocks]} {
 }
 report_clock_skew -digits 1
 
-# REPAIR
-repair_design -slew_margin $::env(SLEW_MARGIN)
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -max_utilization 75
-unset_dont_use $::env(HOLD_CELLS)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 20 -max_utilization 75
-detailed_placement
-optimize_mirroring
-check_placement -verbose
-check_constraints
-global_connect
-check_supplies
-
-# REPORTS
-estimate_parasitics -placement
-report_stage 4_cts
-sta::redirect_file_begin $level_dir/reports/4_cts_hold.rpt
-report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -digits 1
-report_worst_slack -min -digits 1
-report_clock_skew -digits 1
-report_clock_latency -digits 1
-sta::redirect_file_end
-write_db $level_dir/4_cts.odb
+# The repair runs in a session of its own on the tree written here. In the
+# session that built the tree, hold repair on T11 stopped after 862 buffers
+# at -52.2 ps, while a new session on the same database repaired the rest
+# in one pass (1,015 buffers, +4.0 ps). The new session also reads the
+# constraints again, so the port budgets count from the finished tree.
+write_db $level_dir/4_cts_tree.odb
+exec openroad -no_init -no_splash -exit flow/cts_repair.tcl >@ stdout 2>@ stderr

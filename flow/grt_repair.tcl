@@ -22,6 +22,17 @@ estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -max_utilization 75
 unset_dont_use $::env(HOLD_CELLS)
 repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) -max_buffer_percent 20 -max_utilization 75
+
+# Repair picks one delay cell for the whole pass, the largest. Where that
+# cell breaks an input's setup budget it inserts nothing (P10: the texel
+# return inputs, 79 ps of setup slack against 105 ps for HB4 at SS), so a
+# second pass with the smallest delay cell alone takes what is left (about
+# 35 ps at SS and 14 ps at FF). With HB2 as well, that pass put HB2 cells
+# (63 ps at SS) on span inputs with less slack than that, and setup fell to
+# -15.8 ps (P12 trial).
+set_dont_use $::env(HOLD_CELLS)
+unset_dont_use $::env(HOLD_CELLS_SMALL)
+repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) -max_buffer_percent 20 -max_utilization 75
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental

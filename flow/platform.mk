@@ -38,6 +38,7 @@ SET_RC := $(PLATFORM_DIR)/setRC.tcl
 # The kit's delay cells are barred with the other xp cells above, but hold
 # repair takes them: one stands in for about three buffers.
 HOLD_CELLS := $(foreach size,1 2 3 4,$(foreach vt,L R,HB$(size)xp67_ASAP7_75t_$(vt)))
+HOLD_CELLS_SMALL := HB1xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_R
 
 # PORT REGISTERS
 # Allowed offset of a port register from the mean clock arrival after the
