@@ -173,13 +173,19 @@ around it.
 At the top, the builder's default clusters on that gate branch span up to
 238 um, which put about 200 ps of wire on the branch and as much padding at
 the root of the register branch. Clusters of at most 30 gates within 40 um
-keep each buffer near its gates. The builder still clocks every gate at
-about one depth, so a gate whose registers sit on a short branch clocks them
-early, and its enable loses that much of the cycle (the edge walker's gate
-missed its gating check by 130 ps on one placement and met it by 25 ps on
-another). At the top, each such gate gets a BUFx12 in front of its clock
-pin for every 25 ps that its registers' mean arrival lies ahead of the mean
-of all registers.
+keep each buffer near its gates.
+
+The builder then balances the gated branches by its own latency estimate,
+with delay buffers in front of the branches that it finds early. Timed with
+the clock wires on M5, those buffers left some texture-queue gates 130 ps
+after the registers' median at SS (T11), so the top takes them out again and
+balances the branches itself. A group is a clock gate with the registers
+below it, or a leaf buffer of the ungated tree with its registers. A group
+whose mean arrival lies ahead of the mean of all registers gets a BUFx12 in
+front for every 25 ps. A gate that holds port registers and comes late is
+fed from the net above its driver, one level at a time, while that brings
+it nearer. Moving every late gate that way was tried and dropped, because
+the added load on the upper nets made other groups later.
 
 The partition clock pins are also taken off before the tree. A partition's
 registers sit its insertion delay behind its pin (the mean of the shortest
@@ -202,13 +208,14 @@ mean than before.
 
 The constraints are read again once the tree is built, because every port
 budget counts from the registers' mean clock arrival. Repair after the tree
-sees the slow corner for setup and the fast corner for hold. Hold repair
-may use the kit's delay cells (HB1xp67 to HB4xp67), which the general
-list of barred cells would otherwise keep out. Repair reads the
-functional constraints with ``scan_en`` and ``test_mode`` left free, so that
-hold on the scan paths is repaired with the functional paths; those two
-inputs carry no setup requirement there, since the shift mode times them at
-sign-off.
+runs in a session of its own on the tree database. It sees the slow corner
+for setup and the fast corner for hold. Hold repair may use the kit's delay
+cells (HB1xp67 to HB4xp67), which the general list of barred cells would
+otherwise keep out. It is called again while the worst hold slack improves,
+because one call can end after a single sweep with endpoints left. Repair reads the functional constraints with
+``scan_en`` and ``test_mode`` left free, so that hold on the scan paths is
+repaired with the functional paths; those two inputs carry no setup
+requirement there, since the shift mode times them at sign-off.
 
 Routing
 -------
@@ -234,7 +241,11 @@ about 25 ps at SS, so the pins are set to within 14 ps, and the rest of the
 port skew budget (46.9 ps) is left to the partition's own port registers.
 
 Hold repair at global route keeps a margin of 16 ps at the top, against
-5 ps at the tree. T9 met hold there with 4.7 ps to spare, and extraction
+5 ps at the tree. Repair uses one delay cell for a whole pass, the largest
+that it may, and inserts nothing where that cell's delay exceeds the setup
+slack. A second pass with HB1xp67 alone (about 35 ps at SS and 14 ps at FF)
+then takes the partition's texel and span inputs, whose setup slack is
+smaller than an HB4xp67's 105 ps. T9 met hold there with 4.7 ps to spare, and extraction
 after detailed routing found -9.7 ps on corridor registers.
 
 The router runs with a fixed seed and a fixed thread count, so a run

@@ -1,6 +1,7 @@
 # Repair after the clock tree, in a session of its own on the tree that
 # cts.tcl wrote.
 source flow/load.tcl
+source flow/repair.tcl
 load_design $level_dir/4_cts_tree.odb
 set ::flow_test_free 1
 set ::clock_tree_built 1
@@ -13,7 +14,7 @@ estimate_parasitics -placement
 repair_design -slew_margin $::env(SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -max_utilization 75
 unset_dont_use $::env(HOLD_CELLS)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 20 -max_utilization 75
+repair_hold_rounds $::env(HOLD_MARGIN)
 detailed_placement
 optimize_mirroring
 check_placement -verbose

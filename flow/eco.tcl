@@ -31,17 +31,22 @@ puts [format "ECO: before, setup %.1f ps, hold %.1f ps" $setup_before $hold_befo
 
 # REPAIR
 # Setup is repaired by swapping cells on the failing paths to a faster Vt,
-# and hold by swapping cells on the failing paths to a slower one. Every Vt
+# found in a session with the slow corner alone (eco_setup.tcl), and hold
+# by swapping cells on the failing paths to a slower one. Every Vt
 # of a cell has the same footprint and pins, so placement and wiring stay
 # as they are. New hold buffers would need new wiring, and the router's
 # incremental mode broke down on trials (hundreds of thousands of
 # violations on a partition). The swaps run inside an incremental global
 # route, without which the router's callback on each swap crashes.
+exec env CORNERS=SS openroad -no_init -no_splash -exit flow/eco_setup.tcl >@ stdout 2>@ stderr
 global_route -start_incremental
-if {$setup_before < 0} {
-  repair_timing -setup -setup_margin 0 -sequence vt_swap -skip_pin_swap -skip_gate_cloning \
-    -skip_buffer_removal -skip_buffering
+set list [open $level_dir/5_3_eco_setup.txt r]
+foreach line [split [string trim [read $list]] \n] {
+  if {$line eq ""} continue
+  lassign $line name master
+  [$block findInst $name] swapMaster [[ord::get_db] findMaster $master]
 }
+close $list
 
 # The next slower Vt of a cell, or "" where it has none.
 proc slower_master {master} {

@@ -14,6 +14,7 @@ if {![info exists ::grt_session]} {
 }
 
 # REPAIR ON ROUTED PARASITICS
+source flow/repair.tcl
 repair_design -slew_margin $::env(SLEW_MARGIN)
 global_route -start_incremental
 detailed_placement
@@ -21,7 +22,7 @@ global_route -end_incremental
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -max_utilization 75
 unset_dont_use $::env(HOLD_CELLS)
-repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) -max_buffer_percent 20 -max_utilization 75
+repair_hold_rounds $::env(ROUTE_HOLD_MARGIN)
 
 # Repair picks one delay cell for the whole pass, the largest. Where that
 # cell breaks an input's setup budget it inserts nothing (P10: the texel
@@ -32,7 +33,7 @@ repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) -max_buffer_percent 2
 # -15.8 ps (P12 trial).
 set_dont_use $::env(HOLD_CELLS)
 unset_dont_use $::env(HOLD_CELLS_SMALL)
-repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) -max_buffer_percent 20 -max_utilization 75
+repair_hold_rounds $::env(ROUTE_HOLD_MARGIN)
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental

@@ -106,7 +106,7 @@ GATE_DELAY_STEP ?= 0
 BLOCK_CLOCK_SPACING ?= 60
 CTS_SETTINGS := SLEW_MARGIN CTS_ROOT_BUFFER CTS_BUFFERS CTS_LEAF_BUFFER CTS_ARGS GATE_DELAY_STEP BLOCK_CLOCK_SPACING CLOCK_WIRE_LAYER \
   PORT_REGISTER_OFFSET SETUP_MARGIN HOLD_MARGIN HOLD_CELLS SDC DONT_USE CORNERS MACRO_LIBS_SS MACRO_LIBS_FF
-CTS_SCRIPTS := flow/cts.tcl flow/cts_repair.tcl flow/clock.tcl flow/load.tcl
+CTS_SCRIPTS := flow/cts.tcl flow/cts_repair.tcl flow/repair.tcl flow/clock.tcl flow/load.tcl
 $(LEVEL_DIR)/4_cts.sha $(LEVEL_DIR)/4_cts.odb: private CORNERS := SS FF
 $(LEVEL_DIR)/4_cts.sha: $(LEVEL_DIR)/3_place.odb FORCE
 	@$(call stamp,$(CTS_SETTINGS),$(LEVEL_DIR)/3_place.odb $(call block_libs,SS) $(call block_libs,FF) $(CTS_SCRIPTS) $(SDC_FILES) $(FLOW_TEST_SDC))
@@ -124,7 +124,7 @@ GRT_SETTINGS := SLEW_MARGIN ROUTING_ADJUSTMENT MIN_ROUTING_LAYER MAX_ROUTING_LAY
   SETUP_MARGIN ROUTE_HOLD_MARGIN HOLD_CELLS HOLD_CELLS_SMALL BLOCKS BLOCK_CLOCK_TOLERANCE CTS_ROOT_BUFFER SDC DONT_USE CORNERS
 $(LEVEL_DIR)/5_1_grt.sha $(LEVEL_DIR)/5_1_grt.odb: private CORNERS := SS FF
 $(LEVEL_DIR)/5_1_grt.sha: $(LEVEL_DIR)/4_cts.odb FORCE
-	@$(call stamp,$(GRT_SETTINGS),$(LEVEL_DIR)/4_cts.odb $(call block_libs,SS) flow/grt.tcl flow/groute.tcl flow/grt_repair.tcl flow/clock.tcl flow/load.tcl $(SDC_FILES) $(FLOW_TEST_SDC))
+	@$(call stamp,$(GRT_SETTINGS),$(LEVEL_DIR)/4_cts.odb $(call block_libs,SS) flow/grt.tcl flow/groute.tcl flow/grt_repair.tcl flow/repair.tcl flow/clock.tcl flow/load.tcl $(SDC_FILES) $(FLOW_TEST_SDC))
 
 $(LEVEL_DIR)/5_1_grt.odb: $(LEVEL_DIR)/5_1_grt.sha | $(LOGS)
 	$(call openroad,flow/grt.tcl,5_1_grt)
@@ -146,7 +146,7 @@ $(LEVEL_DIR)/5_2_route.odb: $(LEVEL_DIR)/5_2_route.sha | $(LOGS)
 ECO_SETTINGS := SDC DONT_USE CORNERS RCX_RULES SETUP_MARGIN
 $(LEVEL_DIR)/5_3_eco.sha $(LEVEL_DIR)/5_3_eco.odb: private CORNERS := SS FF
 $(LEVEL_DIR)/5_3_eco.sha: $(LEVEL_DIR)/5_2_route.odb FORCE
-	@$(call stamp,$(ECO_SETTINGS),$(LEVEL_DIR)/5_2_route.odb flow/eco.tcl flow/load.tcl $(SDC_FILES) $(FLOW_TEST_SDC))
+	@$(call stamp,$(ECO_SETTINGS),$(LEVEL_DIR)/5_2_route.odb flow/eco.tcl flow/eco_setup.tcl flow/load.tcl $(SDC_FILES) $(FLOW_TEST_SDC))
 
 $(LEVEL_DIR)/5_3_eco.odb: $(LEVEL_DIR)/5_3_eco.sha | $(LOGS)
 	$(call openroad,flow/eco.tcl,5_3_eco)

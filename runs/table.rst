@@ -264,8 +264,32 @@ the final stage. Each figure is from the last stage that the run reached.
      - 0
      - 0 router
      - 6,967
+   * - P12
+     - pixel_pair
+     - f6fc1cf (repair after the tree in its own session, HB1 hold pass at global route), from the tree, 6 threads
+     - final views and sign-off run
+     - 30,347 synthesized
+     - 51%
+     - +8.4 extracted (sign-off -2.4)
+     - 0
+     - +2.5 extracted (sign-off +2.5)
+     - 0
+     - 0 router
+     - 6,983
+   * - T13
+     - rop
+     - f6fc1cf (own clock group balancing), from the tree, 6 threads, P10's views up to the partition clock rounds and P12's in repair
+     - global route; detailed route started at 14 threads
+     - 56,829 synthesized
+     - 49%
+     - -7.3 (global routes)
+     - -21.7
+     - +14.3 (global routes)
+     - 0
+     - not reached
+     - 71,669
 
 Records: ``synthesis-blend-units.rst`` (cell counts and the number of blend
 units), ``placement-trial.rst`` (runs P1 to T4), ``first-full-pass.rst``
 (runs P3 to P6 and T5), ``top-clock-tree.rst`` (the top's clock
-structure, runs P7, T6 to T8), ``top-route.rst`` (runs P8, T9 and T9b) and ``top-closure.rst`` (runs T9c, T10, P9, P10, P11 and T11).
+structure, runs P7, T6 to T8), ``top-route.rst`` (runs P8, T9 and T9b) and ``top-closure.rst`` (runs T9c, T10, P9 to P13 and T11 to T13).

@@ -201,3 +201,214 @@ endpoints at -59.1 ps and had printed no further progress 70 minutes later.
 It was still running when the session closed, so T11 has no global-route
 database. Why the tree step's hold repair stopped at 862 buffers, where
 T9's flow needed 8,786 in all, is not yet known.
+
+Clock groups, repair sessions and the texel inputs (T12, T13, P12)
+-------------------------------------------------------------------
+
+T11's tree left some clock gates far from the rest. Timed on T11's
+database with the clock wires on M5, the registers arrived at SS between
+545 and 732 ps (10th to 90th percentile 559 to 621 ps), and the
+texture-queue entries came in two sets about 100 ps apart although they
+are built alike. The path to a late entry gate shows why: the tree builder's
+latency balancing (``CTS-0033``, ``inserted 42 delay buffers``) put five
+delay buffers in front of the leaf and two after it, about 250 ps in all.
+
+.. code-block:: text
+
+   37.3  247.4 ^ delaybuf_34_clk/Y (BUFx24_ASAP7_75t_L)
+   ...
+   32.2  432.9 ^ delaybuf_30_clk/Y (BUFx24_ASAP7_75t_L)
+   40.7  473.7 ^ clkbuf_leaf_4_clk/Y (BUFx12_ASAP7_75t_L)
+   35.7  509.3 ^ delaybuf_27_clk/Y (BUFx24_ASAP7_75t_L)
+   33.1  542.5 ^ delaybuf_26_clk/Y (BUFx24_ASAP7_75t_L)
+   38.9  581.3 ^ u_texture.u_queue.g_entry[37].u_entry_gate.u_icg/GCLK
+
+``-delay_buffer_derate 0`` left the 44 buffers in place. Trials on T11's
+placement, each the tree step alone, timed at SS before the port registers
+and partition pins were set:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - min
+     - 10th pct.
+     - median
+     - 90th pct.
+     - max (ps)
+   * - builder, with its delay buffers
+     - 386.6
+     - 429.5
+     - 479.7
+     - 527.5
+     - 621.9
+   * - same, then gates balanced as before (T11)
+     - 453.0
+     - 467.5
+     - 480.9
+     - 527.5
+     - 621.9
+   * - builder's delay buffers removed, gates balanced
+     - 335.3
+     - 406.7
+     - 434.2
+     - 452.4
+     - 523.7
+   * - removed, gates and ungated leaves balanced
+     - 402.2
+     - 409.8
+     - 434.2
+     - 452.4
+     - 523.7
+   * - as above, every late gate fed one level higher
+     - 402.2
+     - 410.0
+     - 436.1
+     - 484.0
+     - 523.7
+   * - removed, balanced, late gates of port registers fed higher (kept)
+     - 402.8
+     - 409.9
+     - 437.7
+     - 454.0
+     - 535.0
+
+Feeding every late gate from higher up loaded the upper nets and made the
+distributor's and intake's gates later, so only the five gates that hold
+port registers are moved. Without that move the resolve pin registers
+stayed late, and T12 (the tree step on that flow) left a port register at
+71.2 ps from the mean (``u_resolve.resolve_data[128]``). With it the worst
+offset after the port-register step is 36.4 ps (T13).
+
+Hold repair after the tree stopped early in both sessions that were tried.
+In T11 it stopped at -52.2 ps after 862 buffers in the tree's own session,
+and a new session on the written database then repaired the rest in one
+pass (1,015 buffers, +4.0 ps at the 5 ps margin). The stage was split on
+that evidence, but T13's repair in its new session stopped the same way:
+12,783 endpoints under the margin at -132.5 ps, 531 buffers, -69.9 ps at
+``u_merge_upper.data_out[62]/SI``. Another session on T13's database
+(``repair_timing -hold -max_passes 20``) again took the rest: 242 endpoints
+at -67.4 ps, 982 buffers, +3.1 ps. So a second call finishes what the first
+leaves, and why the first stops is still not known. T13 went on to global
+route with the tree step's result, where repair runs in a session of its own
+once more.
+
+The partition's texel return inputs missed hold by 3.2 ps in P10 because
+repair uses one delay cell for a whole pass (HB4xp67, 105 ps at SS), which
+does not fit their setup slack (79 ps at ``texel_proc_q[1]``). On P10's
+global-route database a second pass with HB1xp67 and HB2xp67 took flow hold
+from -9.4 to +3.6 ps, but in the first rebuild (P12 trial, stopped at
+detailed routing) it put HB2 cells (63 ps at SS) on span inputs and setup
+fell to -15.8 ps. A setup margin of 45 ps on that pass left it inserting
+nothing. With HB1xp67 alone (35 ps at SS, 14 ps at FF) the pass took the
+trial's database from -9.4 to +9.2 ps with setup at +0.6 ps, and that is
+the flow now.
+
+P12 is the partition built again from the tree with these changes
+(``make -f flow/stages.mk LEVEL=pixel_pair abstract THREADS=6``). Repair
+after the tree, now in its own session, found 4,812 endpoints under the
+10 ps margin and inserted 4,365 buffers (-9.8 ps left on ``texel_d_q[4]``
+in the flow's reading). At global route the first hold pass stopped at
+-9.5 ps on the texel inputs and the HB1 pass took it to +10.9 ps; setup on
+global routes read -10.9 ps on span and texel inputs. After detailed
+routing (0 violations, 0 open nets) the extracted flow reading was setup
++8.4 ps and hold +2.5 ps, so the ECO changed nothing. The whole
+``signoff run signoff/pixel_pair.toml -j 4`` (``build/so_p12``) gave
+SIGNOFF OPEN with 26 passed. Hold now passes (+2.5 ps), and the record and
+slack rows stay open. Setup at SS missed by 2.4 ps on five texel inputs
+(``texel_data[14]`` to ``texel_d_q[14]``, 7.5 ps in all), through HB1, HB4
+and HB1 delay cells:
+
+.. code-block:: text
+
+   0.0365    0.9770 v hold8416/Y (HB1xp67_ASAP7_75t_R)
+   0.1095    1.0866 v hold2926/Y (HB4xp67_ASAP7_75t_R)
+   0.0426    1.1292 v hold8417/Y (HB1xp67_ASAP7_75t_R)
+   0.0253    1.1544 v input2410/Y (BUFx2_ASAP7_75t_L)
+                               -0.0024   slack (VIOLATED)
+
+The flow read those inputs 10.8 ps better than sign-off, because it times
+both corners in one session, where the port budgets count from one register
+chosen for both. The ECO now finds its setup swaps in a session with the
+slow corner alone (``flow/eco_setup.tcl``) and applies them in the main
+session before the hold swaps. P13 is P12's routed database with that ECO.
+
+In P13 the slow-corner session found setup at -12.8 ps on 51 endpoints and
+swapped 51 cells to a faster Vt (+0.3 ps). The hold rounds in the main
+session then made 150 swaps to a slower Vt, and 101 cells stayed swapped.
+The whole sign-off run (``build/so_p13``) passed setup and missed hold at
+FF by 3.9 ps on 23 texel inputs (``texel_data[0]`` to ``texel_d_q[0]``,
+42.0 ps in all, in func and shift). The faster cells that mended setup at
+SS took that much from hold at FF. These inputs have almost no room between
+the two limits, because their port registers hang at the far end of a
+17-leaf branch along the bottom edge and sit later, relative to the mean, at
+FF than at SS. Vt swaps on the data path only move the miss from one corner
+to the other. The fix left for the next partition run is in the clock: a
+leaf of their own for the texel port registers nearer the branch's root.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Flow reading after ECO (setup / hold)
+     - Sign-off setup at SS
+     - Sign-off hold at FF
+     - Sign-off result
+   * - P10
+     - +7.3 / -11.3 ps
+     - +7.3 ps
+     - -3.2 ps, 26 texel inputs
+     - OPEN, 25 passed
+   * - P12
+     - +8.4 / +2.5 ps
+     - -2.4 ps, 5 texel inputs
+     - +2.5 ps
+     - OPEN, 26 passed
+   * - P13
+     - +9.1 / -11.7 ps
+     - met
+     - -3.9 ps, 23 texel inputs
+     - OPEN, 26 passed
+
+The likely cause of the early stop in hold repair is in a public copy of
+OpenROAD's hold repair source, which may differ from the installed build:
+when a sweep backs out a buffer that broke the slew or setup limit, the
+tool sets its count of inserted buffers back to zero, so the sweep shows no
+progress and the call ends with endpoints left. The stages now call hold
+repair again while the worst hold slack improves (``flow/repair.tcl``). On
+P12's global-route database at a 20 ps margin the first call added 1,375
+cells and the second found the 96 endpoints left beyond repair and
+stopped. T13 and P12 ran before this change.
+
+T13 went on to global route (``make -f flow/stages.mk LEVEL=rop grt
+THREADS=6``). The partition clock chains were timed again in four rounds
+(u_part0..3 from -12.8/-20.1/+16.0/+12.2 ps to +6.3/+0.1/-12.0/+8.0 ps
+off the registers' mean less the insertion delay). The repair session read
+the partition views of P12, which were written while the rounds ran; the
+tree and the rounds had used P10's, whose abstract is the same. Setup
+repair took 299 endpoints to -6.8 ps. Hold repair found 5,247 endpoints
+under the 16 ps margin at -68.6 ps and inserted 2,776 buffers in one call,
+and the HB1 pass took the last 21 endpoints to the margin. Global routing
+had no overflow (M2 29.6%, M3 21.5%, M4 25.8%), and the stage ended at
+setup -7.3 ps (21.7 ps in all, ``u_texture.u_filter`` and a partition
+output) and hold +14.3 ps on global routes, 49% utilization. Detailed
+routing was started from that database at 14 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top run
+     - Tree: worst port register offset
+     - Hold after the tree's repair
+     - Hold repair at global route
+     - Stage ended
+   * - T11
+     - 47.1 ps
+     - -52.2 ps, 862 buffers
+     - 6,214 endpoints at -59.1 ps, no end after 70 min
+     - stopped in global route
+   * - T13
+     - 36.4 ps
+     - -69.9 ps, 531 buffers
+     - 5,247 endpoints at -68.6 ps, 2,776 + 21 buffers, +14.3 ps
+     - global route, 0 overflow
