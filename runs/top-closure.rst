@@ -412,3 +412,14 @@ routing was started from that database at 14 threads.
      - -69.9 ps, 531 buffers
      - 5,247 endpoints at -68.6 ps, 2,776 + 21 buffers, +14.3 ps
      - global route, 0 overflow
+
+A trial on P12's tree (placement estimates, each corner in a session of its
+own, not kept) moved the 36 texel port registers from their seven leaves on
+``clkbuf_2_0_0_clk_regs`` to new BUFx12 leaves fed from the net above that
+branch buffer. Their offset from the registers' mean went from +17.1 to
+-23.8 ps at SS and from +18.1 to -4.8 ps at FF. Skipping a buffer stage
+takes more delay out at SS than at FF, which is the wrong way round for these
+inputs: setup at SS would lose about 41 ps for 23 ps of hold at FF. Their
+miss comes from wire delay on the branch, which does not scale with the
+corner, so the next attempt has to shorten that wire, for example with a
+branch buffer of their own placed near them.
