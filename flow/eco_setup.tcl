@@ -17,11 +17,11 @@ foreach inst [$block getInsts] {
 set before [sta::time_sta_ui [sta::worst_slack_cmd max]]
 global_route -start_incremental
 
-# The tool's Vt swap takes any cell of the same function and size, and P12's
+# The tool's Vt swap takes any cell of the same function and size. P12's
 # ECO swapped 50 delay cells on the texel inputs (HB4xp67, 105 ps at SS) to
-# BUFx4 at SLVT, which broke hold there by 25 ps at FF. Such a swap is
-# turned into the same cell one Vt faster, which is then kept out of the
-# next call, until the tool makes no such swap.
+# BUFx4 at SLVT, which took 25 ps of hold at FF there, and P13 missed hold
+# by 3.9 ps. Such a swap is turned into the same cell one Vt faster, which
+# is then kept out of the next call, until the tool makes no such swap.
 proc stem {master} {
   regsub {_ASAP7_75t_[A-Z]+$} $master {} stem
   return $stem

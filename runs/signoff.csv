@@ -6,15 +6,15 @@ pixel_pair,bench_resolve_cycles_per_tile,128
 pixel_pair,bench_setup_beats_per_clock,1
 pixel_pair,bench_texture_pixels_per_clock,1
 pixel_pair,bench_texture_stream_pixels_per_clock,0.637
-pixel_pair,cell_area_um2,5788.19
+pixel_pair,cell_area_um2,5812.51
 pixel_pair,core_area_um2,13604.9
 pixel_pair,die_area_um2,14113.4
 pixel_pair,excepted_endpoints,0
 pixel_pair,exceptions,4
-pixel_pair,hold_slack_ns,0.00105
+pixel_pair,hold_slack_ns,0.002515
 pixel_pair,period_ns,0.938
-pixel_pair,power_mw,40.8791
-pixel_pair,setup_slack_ns,0.02217
-pixel_pair,synth_cells,31162
+pixel_pair,power_mw,40.8462
+pixel_pair,setup_slack_ns,0.009055
+pixel_pair,synth_cells,30347
 pixel_pair,timed_endpoints,27414
-pixel_pair,wire_length_um,194512
+pixel_pair,wire_length_um,190351

@@ -276,6 +276,30 @@ the final stage. Each figure is from the last stage that the run reached.
      - 0
      - 0 router
      - 6,983
+   * - P13
+     - pixel_pair
+     - eb832cf (ECO setup swaps at the slow corner alone), P12's routed database
+     - ECO, final views and sign-off run
+     - 30,347 synthesized
+     - 51%
+     - +9.1 extracted (sign-off +9.1)
+     - 0
+     - -11.7 extracted (sign-off -3.9, 23 texel return inputs)
+     - 0
+     - 0 router
+     - 6,983
+   * - P14
+     - pixel_pair
+     - b1117f9 (ECO setup swaps keep each cell's kind), P12's routed database
+     - ECO, final views and sign-off run (PASS)
+     - 30,347 synthesized
+     - 51%
+     - +9.1 extracted (sign-off +9.1)
+     - 0
+     - +2.5 extracted (sign-off +2.5)
+     - 0
+     - 0 router, 0 DRC
+     - 6,983
    * - T13
      - rop
      - f6fc1cf (own clock group balancing), from the tree, 6 threads, P10's views up to the partition clock rounds and P12's in repair
@@ -292,4 +316,4 @@ the final stage. Each figure is from the last stage that the run reached.
 Records: ``synthesis-blend-units.rst`` (cell counts and the number of blend
 units), ``placement-trial.rst`` (runs P1 to T4), ``first-full-pass.rst``
 (runs P3 to P6 and T5), ``top-clock-tree.rst`` (the top's clock
-structure, runs P7, T6 to T8), ``top-route.rst`` (runs P8, T9 and T9b) and ``top-closure.rst`` (runs T9c, T10, P9 to P13 and T11 to T13).
+structure, runs P7, T6 to T8), ``top-route.rst`` (runs P8, T9 and T9b) and ``top-closure.rst`` (runs T9c, T10, P9 to P14 and T11 to T13).

@@ -423,3 +423,81 @@ inputs: setup at SS would lose about 41 ps for 23 ps of hold at FF. Their
 miss comes from wire delay on the branch, which does not scale with the
 corner, so the next attempt has to shorten that wire, for example with a
 branch buffer of their own placed near them.
+
+Delay cells swapped to buffers in the ECO (P14)
+-----------------------------------------------
+
+P13's hold miss did not come from the clock. Timing P12's routed database
+and P13's final one with sign-off's own parasitics, one corner a session,
+showed the same texel input path with a different cell in the middle:
+
+.. code-block:: text
+
+   P12   105.09  1081.68 v hold2874/Y (HB4xp67_ASAP7_75t_R)
+   P13    42.49  1017.77 v hold2874/Y (BUFx4_ASAP7_75t_R)
+
+The tool's Vt swap (``repair_timing -sequence vt_swap``) takes any cell of
+the same function and size as a Vt variant. HB4xp67 and BUFx4 are both
+buffers 0.378 um wide, and the delay cells are barred from new use, so the
+slow-corner session turned 50 HB4xp67_R delay cells on the texel inputs
+into BUFx4_SL. The hold rounds then took most of them back to RVT as
+BUFx4. On ``texel_data[0]`` setup at SS went from +10.0 ps in P12 to
++72.6 ps in P13 and hold at FF from +20.8 to -3.9 ps. The clock branch to the
+texel port registers is slow by wire and late at FF, but P12's inputs had
+15 to 26 ps of hold to spare at FF before that swap.
+
+The setup session of the ECO (``flow/eco_setup.tcl``) now turns every swap
+to a cell of another kind into the same cell one Vt faster, keeps that cell
+out of the next call, and calls the tool again until it makes no such
+swap. On P12's routed database it turned 50 swaps, all HB4xp67_R to
+HB4xp67_L, and the flow read setup +0.3 ps at SS alone. P14 is P12's
+routed database with that ECO (``make -f flow/stages.mk LEVEL=pixel_pair
+final abstract THREADS=3``). A trial on P13's database that put 45 HB1xp67
+delay cells in front of the failing inputs instead was stopped: the
+detailed route after it started over on every net (iteration 0 at 60%
+after 19 minutes, as slow as the first route) and needed 13 GB beside the
+top's route.
+
+The whole ``signoff run signoff/pixel_pair.toml -j 4 --record``
+(``build/so_p14``) gave SIGNOFF PASS with 27 checks passed, after the two
+partition rows were taken off the pending list. It wrote the record's new
+figures to ``runs/signoff.csv``, since the synthesis change had moved the
+cell count and wire length by 2.6% and 2.1%. The project's own checks on
+P14 pass as well: the scan shift through all six chains, and the layout
+targets (SLVT 13.9% of 37,610 cells, utilization 51.3%).
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 1302 s
+   PASS  drc          3 of 3 items passed, 2454 s
+   SIGNOFF PASS pixel_pair: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - ECO setup swaps
+     - Sign-off setup at SS
+     - Sign-off hold at FF
+     - Result
+   * - P12
+     - none
+     - -2.4 ps, 5 texel inputs
+     - +2.5 ps
+     - OPEN, 26 passed
+   * - P13
+     - 51, 50 of them HB4xp67 to BUFx4
+     - +9.1 ps
+     - -3.9 ps, 23 texel inputs
+     - OPEN, 26 passed
+   * - P14
+     - 51, the 50 held to HB4xp67 at LVT
+     - +9.1 ps
+     - +2.5 ps
+     - PASS, 27 passed
+
+The clock of the texel port registers is left as it is. At FF they sit
+47 ps behind the reference register and at SS 25 ps ahead of it. In a
+trial on P13 with sign-off's parasitics (not kept), their seven leaf
+buffers and the branch buffer at SLVT raised hold at FF by 5.6 ps and
+lowered setup at SS by 12.8 ps. Both limits now pass without that change.

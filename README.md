@@ -9,19 +9,15 @@ an L-shaped top, `rop`, holding four copies of the hardened partition
 
 ![rop, routed (run T9)](runs/rop_final.png)
 
-The design is **not signed off**. The partition `pixel_pair` gave SIGNOFF
-PASS in its own sign-off run on the frozen RTL (run P7). Its latest
-rebuilds at the frozen outline miss by a few picoseconds on the texel return
-inputs only, whose port registers leave almost no room between setup at SS
-and hold at FF: setup by 2.4 ps in run P12, hold by 3.9 ps in run P13 after
-an ECO that judged setup at the slow corner alone. The record's cell count
-and wire length also stay open. The top was last routed, with no router
-violation and a GDS, in runs T9 and T9b, where it missed setup by 6.5 ps and
-hold by 9.7 ps after extraction and had only part of its sign-off run. The
-top's clock tree has since been rebuilt with the project's own balancing of
-the gated groups (run T13, through global route). See
-`runs/top-closure.rst` and `runs/top-route.rst`; the partition's picture
-is `runs/pixel_pair_final.png`.
+The design is **not signed off**. The partition `pixel_pair` gives SIGNOFF
+PASS in its own sign-off run (run P14, rebuilt from the clock tree at the
+frozen outline, with an ECO whose setup swaps keep each cell's kind), as it
+did in run P7. The top was last routed, with no router violation and a
+GDS, in runs T9 and T9b, where it missed setup by 6.5 ps and hold by 9.7 ps
+after extraction and had only part of its sign-off run. The top's clock
+tree has since been rebuilt with the project's own balancing of the gated
+groups (run T13). See `runs/top-closure.rst` and `runs/top-route.rst`; the
+partition's picture is `runs/pixel_pair_final.png`.
 
 ## Targets and results
 
@@ -33,13 +29,13 @@ flow's reports and the project's own checks.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Clock at SS, 0.63 V, 100 C | 0.938 ns, WNS >= 0 | pixel_pair met (sign-off slack check, P13), -2.4 ps on five texel inputs in P12, +19.0 ps in P7; rop -6.5 ps extracted (flow report, T9b), -28.3 ps in flat timing (own check, T9) | P13, P12, P7, T9, T9b |
-| Hold at FF | no violation | pixel_pair -3.9 ps on 23 texel return inputs (sign-off slack check, P13), +2.5 ps in P12, +0.6 ps in P7; rop -9.7 ps extracted (flow report, corridor registers) | P13, P12, P7, T9 |
-| SLVT share | at most 32% of cells | pixel_pair 13.9% (own check, P13), rop 6.2% of logic cells (own check, routed) | P13, T9 |
-| Partition utilization | 54% | 51.3% routed (own check; 118.80 um square outline, core fixed at 116.64 um) | P13 |
+| Clock at SS, 0.63 V, 100 C | 0.938 ns, WNS >= 0 | pixel_pair +9.1 ps (sign-off slack check, P14), +19.0 ps in P7; rop -6.5 ps extracted (flow report, T9b), -28.3 ps in flat timing (own check, T9) | P14, P7, T9, T9b |
+| Hold at FF | no violation | pixel_pair +2.5 ps (sign-off slack check, P14), +0.6 ps in P7; rop -9.7 ps extracted (flow report, corridor registers) | P14, P7, T9 |
+| SLVT share | at most 32% of cells | pixel_pair 13.9% (own check, P14), rop 6.2% of logic cells (own check, routed) | P14, T9 |
+| Partition utilization | 54% | 51.3% routed (own check; 118.80 um square outline, core fixed at 116.64 um) | P14 |
 | Channels between partitions | at most 10 um | 9.936 um (own check, routed top) | T9 |
-| Static IR drop | 2.5% (0.5% partition, 2.0% top) | pixel_pair 0.297% (sign-off ir check, P13; estimate: 3 mW SRAM figure); top not run | P13 |
-| Port registers of the partition | within 5% of the period of the mean | 27.6 ps at SS, 24.6 ps at FF (sign-off clocks check, P13); at the top, u_part3's +53.8 ps from the flat mean (own check), the others within 30.5 ps | P13, T9 |
+| Static IR drop | 2.5% (0.5% partition, 2.0% top) | pixel_pair 0.297% (sign-off ir check, P14; estimate: 3 mW SRAM figure); top not run | P14 |
+| Port registers of the partition | within 5% of the period of the mean | 27.6 ps (sign-off clocks check, P14); at the top, u_part3's +53.8 ps from the flat mean (own check), the others within 30.5 ps | P14, T9 |
 | Cells | about 112,000 | 178,217 synthesized kit cells (4 x 30,347 + 56,829) | synthesis of P10 and T11 |
 | SRAMs | 24 | 24 (16 tile buffers, 8 texture banks) | T9 |
 | Opaque fill | 8 pixels per clock | 8.000 | workload run |
@@ -114,9 +110,9 @@ make signoff         # every level to GDS, then signoff and the own checks
 The stages are synthesis, floorplan, placement, clock tree (`cts`), global
 route (`grt`), detailed route (`route`), the routed-database ECO (`eco`:
 Vt swaps with extracted parasitics, faster ones for setup found with the
-slow corner alone as sign-off times it, slower ones for hold, applied to
-the routed database as read, so that wiring and placement stay as they
-are) and the final views (`final`: fill, DEF, netlist, SDC, SPEF,
+slow corner alone as sign-off times it, slower ones for hold, each cell
+keeping its own kind, applied to the routed database as read, so that
+wiring and placement stay as they are) and the final views (`final`: fill, DEF, netlist, SDC, SPEF,
 GDS and a picture), each a target at either level (`pixel_pair-cts`,
 `rop-final` and so on). `build/` holds every result and
 is not committed. Each stage writes a database and is redone only when the
