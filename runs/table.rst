@@ -302,15 +302,15 @@ the final stage. Each figure is from the last stage that the run reached.
      - 6,983
    * - T13
      - rop
-     - f6fc1cf (own clock group balancing), from the tree, 6 threads, P10's views up to the partition clock rounds and P12's in repair
-     - global route; detailed route started at 14 threads
+     - f6fc1cf (own clock group balancing) to global route, 6 threads; route at 11 threads, ECO and final on b1117f9 with P14's views
+     - final views and sign-off run
      - 56,829 synthesized
      - 49%
-     - -7.3 (global routes)
-     - -21.7
-     - +14.3 (global routes)
+     - -4.1 extracted, +4.0 after the ECO (sign-off -26.2)
+     - -32.9 (sign-off)
+     - +5.7 extracted (sign-off func +5.7, shift -84.3)
      - 0
-     - not reached
+     - 0 router; DRC deck 18,993 markers in 4 rules
      - 71,669
 
 Records: ``synthesis-blend-units.rst`` (cell counts and the number of blend

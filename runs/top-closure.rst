@@ -501,3 +501,92 @@ The clock of the texel port registers is left as it is. At FF they sit
 trial on P13 with sign-off's parasitics (not kept), their seven leaf
 buffers and the branch buffer at SLVT raised hold at FF by 5.6 ps and
 lowered setup at SS by 12.8 ps. Both limits now pass without that change.
+
+Top routed on its own clock balancing (T13)
+-------------------------------------------
+
+T13 was routed from its global-route database of the earlier session
+(``make -f flow/stages.mk LEVEL=rop final THREADS=11 -o
+build/rop/5_1_grt.odb``). Detailed routing took 2 h 47 min at 11 threads
+and ended clean (iteration 0 left 10,617 violations, iteration 1 left
+1,234, iteration 2 left 656, and the last pass 0):
+
+.. code-block:: text
+
+   ROUTE: 0 violations after detailed routing
+   ROUTE: 0 open nets after detailed routing
+
+The ECO, with the setup swaps that keep each cell's kind, read setup at
+-4.1 ps and hold at +5.7 ps after extraction. The slow-corner session
+swapped one cell (``place9637`` to BUFx6f at SLVT) and took setup to
++3.9 ps; no hold swap was needed. The final stage read P14's views and
+merged P14's GDS (SLVT 2.6% of the flow's count, 49% utilization,
+71,669 um2).
+
+The project's own checks on T13 with P14:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - T9 (P7's partition)
+     - T13 (P14's partition)
+   * - Flat setup, func, SS
+     - -28.3 ps
+     - -50.1 ps, 414 ps in all, top inputs ``tex_fill_valid`` and ``tex_fill_data``
+   * - Flat hold, func, SS and FF
+     - -9.7 and -9.0 ps
+     - +8.1 and +3.8 ps
+   * - Flat hold, shift, SS and FF
+     - -100.0 and -63.1 ps
+     - -54.7 and -31.9 ps, removal at the reset synchronizers from ``rst_n``
+   * - Port registers of each copy against the flat mean
+     - u_part3 +53.8 ps
+     - u_part3 +48.3 ps at SS and +48.5 ps at FF, the others within 43.9 ps; limit 46.9 ps
+   * - Four-state run after reset
+     - passed
+     - passed, 10 checks
+   * - Layout targets (SLVT share, channels)
+     - passed
+     - passed, SLVT 6.1% of 77,510 cells, channels 9.936 um
+
+The whole ``signoff run signoff/rop.toml -j 12`` (``build/so_t13``) on
+T13 passed the function, logic and placement checks (bench, coverage,
+mutants, gatesim, equiv, rtl, structure, crossings, lvs, grid, macros),
+and with them the rtl and lvs misses of T9 and T9b are gone. It failed
+three checks:
+
+.. code-block:: text
+
+   FAIL  drc          3 of 7 items passed, 3098 s
+         fail rule/M6.W.2: 191 of 'Max. vertical width of M6 : 640nm' at (94.26, 82.16) in rop ...
+         fail rule/V6.S.1-2-3: 18726 of 'Min. spacing between V6 : 45nm' at (94.23, 82.16) in rop ...
+   FAIL  electrical   6 of 13 items passed, 3140 s
+         fail slew/func/SS: 115 pins over; worst u_texture.fill_data_pin[157]$_DFF_P_/SI 0.6267 ns (at most 0.32)
+         fail port_buffers: 40 ports meet logic with no buffer or pad between: scan_in[0], ...
+   OPEN  slack        38 of 45 items passed, 3144 s
+         fail setup/func/SS: -0.026236 ns, tex_fill_valid to u_texture.fill_valid_pin$_SDFF_PN0_/D
+         fail removal/shift/SS: -0.084287 ns, rst_n to u_reset.u_sync.u_meta/RESETN
+         fail hold/shift/SS: -0.025522 ns, scan_in[24] to u_resolve.resolve_data[32]$_DFF_P_/SI
+
+The DRC markers sit where the top grid's via stacks cross M6 and M7: M6
+and M7 shapes wider than the 640 nm maximum (M6.W.2, M7.W.2) and V6 cuts
+34 nm apart (V6.S.1-2-3, 45 nm). The top's DRC had not run before, and the
+grid script gives ``add_pdn_connect`` no cut pitch there. Setup misses on
+``tex_fill_valid`` because two HB4xp67 hold cells (224 ps at SS) sit on an
+input whose port register is clocked 87 ps ahead of the reference
+register. The flow's slow-corner ECO session read that path at +3.9 ps,
+so its reference register differs from sign-off's. In shift mode the test
+mode passes ``rst_n`` and ``reg_rst_n`` to the reset synchronizers' reset
+pins, and the shift constraints budget them like data with no exception,
+so the removal checks fail by up to 84.3 ps. The scan inputs miss hold in
+shift because the functional constraints hold ``scan_in`` at 0, so the
+flow's hold repair never sees those paths, and port buffering skips them
+for the same reason. The slew misses on scan-input pins are not traced yet.
+Each is a row of ``signoff/pending``, and none was fixed in this run.
+
+In flat timing the budgets of the top's ports count from the mean arrival
+over every register, partitions included, and the worst setup path is the
+same ``tex_fill_valid`` input. Flat hold in shift fails at the same reset
+synchronizer removal checks. Scan enable is unconstrained at 41,917 scan
+flop pins in flat shift timing, as in T9.

@@ -7,17 +7,18 @@ tiles in RGBA8 and D24S8 and is implemented on ASAP7 at 1.066 GHz (0.938 ns) as
 an L-shaped top, `rop`, holding four copies of the hardened partition
 `pixel_pair` and 24 SRAMs in all.
 
-![rop, routed (run T9)](runs/rop_final.png)
+![rop, routed (run T13)](runs/rop_final.png)
 
 The design is **not signed off**. The partition `pixel_pair` gives SIGNOFF
 PASS in its own sign-off run (run P14, rebuilt from the clock tree at the
 frozen outline, with an ECO whose setup swaps keep each cell's kind), as it
-did in run P7. The top was last routed, with no router violation and a
-GDS, in runs T9 and T9b, where it missed setup by 6.5 ps and hold by 9.7 ps
-after extraction and had only part of its sign-off run. The top's clock
-tree has since been rebuilt with the project's own balancing of the gated
-groups (run T13). See `runs/top-closure.rst` and `runs/top-route.rst`; the
-partition's picture is `runs/pixel_pair_final.png`.
+did in run P7. The top (run T13, routed on its own clock balancing with
+P14's views, no router violation, no open net, GDS) has had its whole
+sign-off run, which fails on the top power grid's via stacks in DRC and on
+slew at scan inputs, and leaves setup and shift-mode hold misses of up to
+84 ps open (see `signoff/pending`). See `runs/top-closure.rst` and
+`runs/top-route.rst`; the partition's picture is
+`runs/pixel_pair_final.png`.
 
 ## Targets and results
 
@@ -29,15 +30,15 @@ flow's reports and the project's own checks.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Clock at SS, 0.63 V, 100 C | 0.938 ns, WNS >= 0 | pixel_pair +9.1 ps (sign-off slack check, P14), +19.0 ps in P7; rop -6.5 ps extracted (flow report, T9b), -28.3 ps in flat timing (own check, T9) | P14, P7, T9, T9b |
-| Hold at FF | no violation | pixel_pair +2.5 ps (sign-off slack check, P14), +0.6 ps in P7; rop -9.7 ps extracted (flow report, corridor registers) | P14, P7, T9 |
-| SLVT share | at most 32% of cells | pixel_pair 13.9% (own check, P14), rop 6.2% of logic cells (own check, routed) | P14, T9 |
+| Clock at SS, 0.63 V, 100 C | 0.938 ns, WNS >= 0 | pixel_pair +9.1 ps (sign-off slack check, P14), +19.0 ps in P7; rop -26.2 ps on 5 texture fill inputs (sign-off slack check, T13), -50.1 ps in flat timing (own check, T13) | P14, P7, T13 |
+| Hold at FF | no violation | pixel_pair +2.5 ps (sign-off slack check, P14), +0.6 ps in P7; rop +5.7 ps in func (sign-off), -84.3 ps in shift at SS on the reset synchronizer removal and -25.5 ps on scan inputs (sign-off slack check, T13); flat func +3.8 ps (own check) | P14, P7, T13 |
+| SLVT share | at most 32% of cells | pixel_pair 13.9% (own check, P14), rop 6.1% of 77,510 cells (own check, T13) | P14, T13 |
 | Partition utilization | 54% | 51.3% routed (own check; 118.80 um square outline, core fixed at 116.64 um) | P14 |
-| Channels between partitions | at most 10 um | 9.936 um (own check, routed top) | T9 |
+| Channels between partitions | at most 10 um | 9.936 um (own check, T13) | T13 |
 | Static IR drop | 2.5% (0.5% partition, 2.0% top) | pixel_pair 0.297% (sign-off ir check, P14; estimate: 3 mW SRAM figure); top not run | P14 |
-| Port registers of the partition | within 5% of the period of the mean | 27.6 ps (sign-off clocks check, P14); at the top, u_part3's +53.8 ps from the flat mean (own check), the others within 30.5 ps | P14, T9 |
+| Port registers of the partition | within 5% of the period of the mean | 27.6 ps (sign-off clocks check, P14); at the top, u_part3's +48.5 ps from the flat mean (own check), the others within 43.9 ps | P14, T13 |
 | Cells | about 112,000 | 178,217 synthesized kit cells (4 x 30,347 + 56,829) | synthesis of P10 and T11 |
-| SRAMs | 24 | 24 (16 tile buffers, 8 texture banks) | T9 |
+| SRAMs | 24 | 24 (16 tile buffers, 8 texture banks) | T13 |
 | Opaque fill | 8 pixels per clock | 8.000 | workload run |
 | Blended fill | 8 per clock with two blend units, 4 with one | 4.000 with one blend unit | workload run |
 | Textured fill, resident | 1 pixel per clock | 1.000 | workload run |
@@ -49,16 +50,16 @@ flow's reports and the project's own checks.
 | Coverage | 90% of lines and branches | 99.8% lines, 99.2% branches | function check, in CI |
 | ECO | no banned cell, at most 6% changed | not started | |
 
-What is open: the top's timing (setup -6.5 ps and hold -9.7 ps after
-extraction, flat setup -28.3 ps on the partition reset, u_part3's port
-registers 53.8 ps late in flat timing, shift-mode hold in flat timing);
-hold repair on a routed database; a top built with the fixed synthesis script, crossings constraints and ECO swap session (the
-rtl, crossings and lvs misses of T9 and T9b have their causes found and fixed, each shown on a placed or rebuilt top
-only); the top's whole sign-off run
-with DRC and the function checks. Also open: the top's synthesized size
-(53,707 cells without buffers and ties against the size bar of 48,000) and
+What is open at the top (run T13, see `signoff/pending`): setup at SS on
+five texture fill inputs, removal and hold in shift mode on the reset
+synchronizers and scan inputs, DRC at the power grid's via stacks over M6
+and M7, slew on scan-input pins, u_part3's port registers 48.5 ps from the
+flat mean, and flat setup on the texture fill inputs. The top's rtl,
+crossings and lvs checks now pass. Also open: the top's synthesized size
+(53,521 cells without buffers and ties against the size bar of 48,000) and
 the blended-fill goal, both in `signoff/pending`, and the total cell count,
-which is 1.6 times the specification's figure.
+which is 1.6 times the specification's figure. The top's static IR drop is
+in its sign-off run below.
 
 The function figures come from the sign-off function checks on the RTL of
 commit 8beb247.
