@@ -583,7 +583,12 @@ so the removal checks fail by up to 84.3 ps. The scan inputs miss hold in
 shift because the functional constraints hold ``scan_in`` at 0, so the
 flow's hold repair never sees those paths, and port buffering skips them
 for the same reason. The slew misses on scan-input pins are not traced yet.
-Each is a row of ``signoff/pending``, and none was fixed in this run.
+The run then failed clocks (29 of 818 port registers beyond 46.9 ps, worst
+``u_resolve.resolve_data[129]`` +52.5 ps at SS) and ir (4.54% at 220.4 mW,
+an estimate on the SRAM figures), and the record has no top figures yet.
+It ended ``SIGNOFF FAIL rop (not signed off): 22 passed; failed: ir, drc,
+clocks, electrical, record; open: size, slack, goals``. Each miss is now a
+row of ``signoff/pending``, and none was fixed in this run.
 
 In flat timing the budgets of the top's ports count from the mean arrival
 over every register, partitions included, and the worst setup path is the

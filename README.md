@@ -14,8 +14,9 @@ PASS in its own sign-off run (run P14, rebuilt from the clock tree at the
 frozen outline, with an ECO whose setup swaps keep each cell's kind), as it
 did in run P7. The top (run T13, routed on its own clock balancing with
 P14's views, no router violation, no open net, GDS) has had its whole
-sign-off run, which fails on the top power grid's via stacks in DRC and on
-slew at scan inputs, and leaves setup and shift-mode hold misses of up to
+sign-off run, which ends SIGNOFF FAIL on the top power grid (DRC at its
+via stacks, static drop 4.54%), port-register skew, slew at scan inputs
+and the missing record, and leaves setup and shift-mode hold misses of up to
 84 ps open (see `signoff/pending`). See `runs/top-closure.rst` and
 `runs/top-route.rst`; the partition's picture is
 `runs/pixel_pair_final.png`.
@@ -35,7 +36,7 @@ flow's reports and the project's own checks.
 | SLVT share | at most 32% of cells | pixel_pair 13.9% (own check, P14), rop 6.1% of 77,510 cells (own check, T13) | P14, T13 |
 | Partition utilization | 54% | 51.3% routed (own check; 118.80 um square outline, core fixed at 116.64 um) | P14 |
 | Channels between partitions | at most 10 um | 9.936 um (own check, T13) | T13 |
-| Static IR drop | 2.5% (0.5% partition, 2.0% top) | pixel_pair 0.297% (sign-off ir check, P14; estimate: 3 mW SRAM figure); top not run | P14 |
+| Static IR drop | 2.5% (0.5% partition, 2.0% top) | pixel_pair 0.297% (sign-off ir check, P14; estimate: 3 mW SRAM figure); rop 4.54% at 220.4 mW (sign-off ir check, T13; estimate) | P14, T13 |
 | Port registers of the partition | within 5% of the period of the mean | 27.6 ps (sign-off clocks check, P14); at the top, u_part3's +48.5 ps from the flat mean (own check), the others within 43.9 ps | P14, T13 |
 | Cells | about 112,000 | 178,217 synthesized kit cells (4 x 30,347 + 56,829) | synthesis of P10 and T11 |
 | SRAMs | 24 | 24 (16 tile buffers, 8 texture banks) | T13 |
@@ -58,8 +59,8 @@ flat mean, and flat setup on the texture fill inputs. The top's rtl,
 crossings and lvs checks now pass. Also open: the top's synthesized size
 (53,521 cells without buffers and ties against the size bar of 48,000) and
 the blended-fill goal, both in `signoff/pending`, and the total cell count,
-which is 1.6 times the specification's figure. The top's static IR drop is
-in its sign-off run below.
+which is 1.6 times the specification's figure. The top's static drop, 4.54% against its 2.0%
+share, is open as well.
 
 The function figures come from the sign-off function checks on the RTL of
 commit 8beb247.
