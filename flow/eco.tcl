@@ -72,12 +72,27 @@ proc setup_slack_at {inst} {
   return $worst
 }
 
+# The worst setup slack at any pin of a register, in ps: a slower register
+# launches later and may also need more setup time at its own inputs.
+proc register_setup_slack {inst} {
+  set worst 1e9
+  foreach pin [get_pins -quiet -of_objects $inst] {
+    set slack [get_property $pin slack_max]
+    if {$slack ne "" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
 # Each round takes every endpoint that misses hold and swaps the cell on its
 # path nearest the endpoint that can still go slower, as long as the setup
-# slack through that cell stays at SETUP_MARGIN or more. A swap that would
-# break that is undone and the cell is not tried again. The paths' cells
-# are listed before any swap, since a swap retimes the design and frees the
-# path objects.
+# slack through that cell stays at SETUP_MARGIN or more. The launching
+# register is the last candidate: T15's only hold miss after extraction was
+# a scan path from one register's QN straight to the next one's SI, with no
+# other cell on it. A swap that would break setup is undone and the cell is
+# not tried again. The paths' cells are listed before any swap, since a swap
+# retimes the design and frees the path objects.
 set tried {}
 set hold_swaps 0
 for {set round 0} {$round < 40} {incr round} {
@@ -100,13 +115,17 @@ for {set round 0} {$round < 40} {incr round} {
           set first 0
           continue
         }
+        set name [$db_inst getName]
+        if {![dict exists $cells $name]} {
+          dict set cells $name [list [get_cells -of_objects $pin] 1]
+        }
         break
       }
       set first 0
       if {[$master getType] ne "CORE"} break
       set name [$db_inst getName]
       if {![dict exists $cells $name]} {
-        dict set cells $name [get_cells -of_objects $pin]
+        dict set cells $name [list [get_cells -of_objects $pin] 0]
       }
     }
     lappend paths $cells
@@ -114,7 +133,8 @@ for {set round 0} {$round < 40} {incr round} {
   if {![llength $paths]} break
   set swapped 0
   foreach cells $paths {
-    dict for {name inst} $cells {
+    dict for {name entry} $cells {
+      lassign $entry inst launching
       if {[dict exists $tried $name]} continue
       set db_inst [$block findInst $name]
       set master [$db_inst getMaster]
@@ -124,7 +144,8 @@ for {set round 0} {$round < 40} {incr round} {
         continue
       }
       $db_inst swapMaster $slower
-      if {[setup_slack_at $inst] < $::env(SETUP_MARGIN)} {
+      set slack [expr {$launching ? [register_setup_slack $inst] : [setup_slack_at $inst]}]
+      if {$slack < $::env(SETUP_MARGIN)} {
         $db_inst swapMaster $master
         dict set tried $name 1
         continue

@@ -21,9 +21,6 @@ detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -max_utilization 75
-unset_dont_use $::env(HOLD_CELLS)
-repair_hold_rounds $::env(ROUTE_HOLD_MARGIN)
-
 # Repair picks one delay cell for the whole pass, the largest. Where that
 # cell breaks an input's setup budget it inserts nothing (P10: the texel
 # return inputs, 79 ps of setup slack against 105 ps for HB4 at SS), so a
@@ -31,9 +28,32 @@ repair_hold_rounds $::env(ROUTE_HOLD_MARGIN)
 # 35 ps at SS and 14 ps at FF). With HB2 as well, that pass put HB2 cells
 # (63 ps at SS) on span inputs with less slack than that, and setup fell to
 # -15.8 ps (P12 trial).
-set_dont_use $::env(HOLD_CELLS)
-unset_dont_use $::env(HOLD_CELLS_SMALL)
-repair_hold_rounds $::env(ROUTE_HOLD_MARGIN)
+proc hold_passes {margin} {
+  unset_dont_use $::env(HOLD_CELLS)
+  repair_hold_rounds $margin
+  set_dont_use $::env(HOLD_CELLS)
+  unset_dont_use $::env(HOLD_CELLS_SMALL)
+  repair_hold_rounds $margin
+}
+
+# On global-route parasitics the tool routes every inserted delay cell's
+# nets again at once and then counts the whole grid's overflow, so T15's
+# top took about 80 minutes for 6,209 cells. With GRT_HOLD_ESTIMATE set to
+# placement, the bulk of the hold repair runs on wire estimates from
+# placement inside one incremental route, and the rest on the global routes.
+set hold_start [clock seconds]
+if {$::env(GRT_HOLD_ESTIMATE) eq "placement"} {
+  global_route -start_incremental
+  estimate_parasitics -placement
+  hold_passes $::env(ROUTE_HOLD_MARGIN)
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  puts [format "repair: hold on placement estimates, %d s, %.1f ps on global routes" \
+    [expr {[clock seconds] - $hold_start}] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+}
+hold_passes $::env(ROUTE_HOLD_MARGIN)
+puts [format "repair: hold repair took %d s" [expr {[clock seconds] - $hold_start}]]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental

@@ -79,6 +79,10 @@ HOLD_MARGIN := 5
 ROUTE_HOLD_MARGIN := 16
 # A BUFx12 leaf reaching 63 um to each side broke the clock slew limit (T13).
 LEAF_REACH := 45
+# T15's hold repair on the global routes took 6,209 cells and about 80
+# minutes inside the router's update after each cell; the bulk now runs on
+# placement estimates (see grt_repair.tcl).
+GRT_HOLD_ESTIMATE := placement
 
 # ROUTING
 # Global routing keeps most of M2 to M4 free and sends the wiring up. In
