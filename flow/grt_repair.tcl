@@ -37,20 +37,41 @@ proc hold_passes {margin} {
 }
 
 # On global-route parasitics the tool routes every inserted delay cell's
-# nets again at once and then counts the whole grid's overflow, so T15's
-# top took about 80 minutes for 6,209 cells. With GRT_HOLD_ESTIMATE set to
-# placement, the bulk of the hold repair runs on wire estimates from
-# placement inside one incremental route, and the rest on the global routes.
+# nets again and then counts the whole grid's overflow, so T15's top took
+# about 80 minutes for 6,209 cells. With GRT_HOLD_ESTIMATE set to frozen, the
+# bulk of the repair runs on the global routes' parasitics written out and
+# read back, so that only the nets it changes are estimated anew, from
+# placement. Placement estimates alone are no substitute: on T16 they put
+# the clock pin of u_part3 47 ps earlier than the global routes did.
+proc worst_hold {} {
+  return [sta::time_sta_ui [sta::worst_slack_cmd min]]
+}
+
 set hold_start [clock seconds]
-if {$::env(GRT_HOLD_ESTIMATE) eq "placement"} {
+if {$::env(GRT_HOLD_ESTIMATE) eq "frozen"} {
+  set spef $level_dir/5_1_grt_hold.spef
+  estimate_parasitics -global_routing -spef_file $spef
+  set routed [worst_hold]
   global_route -start_incremental
   estimate_parasitics -placement
+  # With several corners the tool writes one file a corner, named by it
+  foreach corner $::env(CORNERS) {
+    set corner_spef [file rootname $spef]_$corner.spef
+    read_spef -corner $corner [expr {[file exists $corner_spef] ? $corner_spef : $spef}]
+  }
+  set frozen [worst_hold]
+  puts [format "repair: hold %.1f ps on the global routes, %.1f ps read back" $routed $frozen]
+  # T16 read -45.3 ps back where the routes gave -46.0 ps; placement
+  # estimates gave -115.9 ps
+  if {abs($frozen - $routed) > 2.0} {
+    error "repair: parasitics read back differ from the global routes'"
+  }
   hold_passes $::env(ROUTE_HOLD_MARGIN)
   detailed_placement
   global_route -end_incremental
   estimate_parasitics -global_routing
-  puts [format "repair: hold on placement estimates, %d s, %.1f ps on global routes" \
-    [expr {[clock seconds] - $hold_start}] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+  puts [format "repair: hold on frozen parasitics, %d s, %.1f ps on global routes" \
+    [expr {[clock seconds] - $hold_start}] [worst_hold]]
 }
 hold_passes $::env(ROUTE_HOLD_MARGIN)
 puts [format "repair: hold repair took %d s" [expr {[clock seconds] - $hold_start}]]

@@ -81,8 +81,8 @@ ROUTE_HOLD_MARGIN := 16
 LEAF_REACH := 45
 # T15's hold repair on the global routes took 6,209 cells and about 80
 # minutes inside the router's update after each cell; the bulk now runs on
-# placement estimates (see grt_repair.tcl).
-GRT_HOLD_ESTIMATE := placement
+# the routes' parasitics read back from a file (see grt_repair.tcl).
+GRT_HOLD_ESTIMATE := frozen
 
 # ROUTING
 # Global routing keeps most of M2 to M4 free and sends the wiring up. In

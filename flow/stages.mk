@@ -123,8 +123,9 @@ ROUTE_HOLD_MARGIN ?= $(HOLD_MARGIN)
 BLOCK_CLOCK_TOLERANCE ?= 14
 # Clock sinks farther than this from their leaf buffer get a copy of it (0: off)
 LEAF_REACH ?= 0
-# Wire model of the bulk of the hold repair: global_routing, or placement
-# followed by a pass on the global routes (see grt_repair.tcl)
+# Parasitics of the bulk of the hold repair: global_routing, or frozen (the
+# global routes' parasitics read back from a file), followed by a pass on
+# the global routes (see grt_repair.tcl)
 GRT_HOLD_ESTIMATE ?= global_routing
 GRT_SETTINGS := SLEW_MARGIN ROUTING_ADJUSTMENT MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER \
   SETUP_MARGIN ROUTE_HOLD_MARGIN HOLD_CELLS HOLD_CELLS_SMALL BLOCKS BLOCK_CLOCK_TOLERANCE LEAF_REACH GRT_HOLD_ESTIMATE CTS_ROOT_BUFFER SDC DONT_USE CORNERS
