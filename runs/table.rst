@@ -348,6 +348,18 @@ the final stage. Each figure is from the last stage that the run reached.
      - 0
      - 0 router, 0 DRC
      - 6,977
+   * - P17
+     - pixel_pair
+     - 9e82788, clean rebuild from synthesis, 12 threads
+     - final views and sign-off run (PASS)
+     - 30,347 synthesized
+     - 51%
+     - +5.7 extracted (sign-off +6.0)
+     - 0
+     - +1.7 extracted (sign-off +1.7)
+     - 0
+     - 0 router, 0 DRC
+     - 6,977
    * - T15
      - rop
      - 187efa6 (constraints read on the wires) on T14's netlist, P16's views, 10 threads, route at 14
@@ -360,8 +372,20 @@ the final stage. Each figure is from the last stage that the run reached.
      - 0
      - 0 router (DRC deck: grid rules clean on the floorplan)
      - 71,773
+   * - T16
+     - rop
+     - b2e8f7c (hold repair on read-back parasitics), clean rebuild on P17's views, 12 threads to global route, route at 14
+     - final views
+     - 56,829 synthesized
+     - 49%
+     - -23.6 global route, +1.6 extracted after 9 ECO swaps (-19.1 before)
+     - 0
+     - +0.2 extracted after 1 ECO swap (-2.7 before)
+     - 0
+     - 0 router
+     - 71,836
 
 Records: ``synthesis-blend-units.rst`` (cell counts and the number of blend
 units), ``placement-trial.rst`` (runs P1 to T4), ``first-full-pass.rst``
 (runs P3 to P6 and T5), ``top-clock-tree.rst`` (the top's clock
-structure, runs P7, T6 to T8), ``top-route.rst`` (runs P8, T9 and T9b) and ``top-closure.rst`` (runs T9c, T10, P9 to P16 and T11 to T15).
+structure, runs P7, T6 to T8), ``top-route.rst`` (runs P8, T9 and T9b) and ``top-closure.rst`` (runs T9c, T10, P9 to P17 and T11 to T16).

@@ -919,3 +919,117 @@ flow's shift path suggests the same path. The whole top sign-off run has
 not been made on T15. A run of its timing
 checks alone was started before landing and its result is not recorded.
 
+
+Clean rebuild and hold repair on read-back parasitics (P17, T16)
+----------------------------------------------------------------
+
+The build folder was lost once more, so both levels were rebuilt by
+``make`` from synthesis. P17 is the partition
+(``make -f flow/stages.mk LEVEL=pixel_pair THREADS=12 final abstract``). Its
+first global-route run stopped on ``can't read "::env(GRT_HOLD_ESTIMATE)"``,
+because that make had started before the setting was added, and the stage
+was run again. P17 reproduced P16 figure for figure: global route -10.33 ps
+(20.27 ps in all), 6,977 um2, extracted setup +5.7 ps and hold +1.7 ps, no
+ECO swap. Synthesis to routed views took about an hour of run time. The
+whole ``signoff run signoff/pixel_pair.toml -j 3`` (``build/so_p17``) gave
+``SIGNOFF PASS pixel_pair: 28 passed`` with the same record figures as P16
+(setup +5.99 ps, hold +1.69 ps, 40.843 mW, 190,050 um of wire).
+
+T16 is the top on 9e82788 and later with P17's views, at 12 threads to the
+tree. Synthesis gave the same 56,829 kit cells as T14. Floorplan,
+placement and tree took 27 minutes (placement 6, tree 20), and the tree
+step ended as T15's did: hold -139.6 ps on 10,826 endpoints, 9,457 cells to
+-69.9 ps, and port registers within 21.4 ps of the mean. At global route
+six registers got a copy of their leaf buffer, and the partition clock
+pins came within 8 ps of the registers' mean in five rounds:
+
+.. code-block:: text
+
+   clock: round 0, partition pins from the registers' mean at SS: u_part0 0.8 ps u_part1 -8.0 ps u_part2 25.8 ps u_part3 47.0 ps
+   clock: round 4, partition pins from the registers' mean at SS: u_part0 1.2 ps u_part1 -7.0 ps u_part2 1.4 ps u_part3 -1.1 ps
+
+Setup repair on the global routes went from -90.4 ps on 340 endpoints to
+-21.2 ps on 9 (T15: -4.3 ps on 3), at ``u_texture.u_walker.g_entry[3].u_q[23]``.
+
+T15's hold repair on the global routes had taken about 80 minutes for
+6,209 cells, inside the router's update after each cell. A first attempt
+ran the bulk of it on placement estimates inside one incremental route.
+Those estimates read the worst hold at -115.9 ps on 12,235 endpoints, where
+the global routes read -46.0 ps on the same database, because they time the
+long clock chains to the partitions differently (round 0 above found
+u_part3 47 ps later on the routes than the tree step had balanced it on
+estimates). Its first call took about 25 minutes for 8,509 cells to
+-59.6 ps, and the attempt was stopped, since cells added against such
+estimates cost setup that the routes would not need. The stage now writes
+the global routes' parasitics to a file and reads them back, so that only
+the nets that repair changes are estimated anew (``GRT_HOLD_ESTIMATE =
+frozen``). The read-back gave -45.3 ps against the routes' -46.0 ps, and the
+stage stops if the two differ by more than 2 ps (a first run with 0.5 ps
+stopped there). The rest runs on the routes as before:
+
+.. code-block:: text
+
+   repair: hold -46.0 ps on the global routes, -45.3 ps read back
+   [INFO RSZ-0046] Found 7205 endpoints with hold violations.
+   repair: hold call 0, -45.3 ps to 7.2 ps, 6736 cells added
+   repair: hold call 0, 7.2 ps to 16.0 ps, 31 cells added
+   repair: hold on frozen parasitics, 576 s, 13.2 ps on global routes
+   [INFO RSZ-0046] Found 17 endpoints with hold violations.
+   repair: hold call 0, 13.2 ps to 16.1 ps, 16 cells added
+   5_1_GRT: SLVT 5.5%, tns max -770.84, wns max -23.60, Design area 71836 um2 49% utilization.
+
+Hold repair took 10 minutes where T15's took 80. The stage was restarted
+for this from the database that the clock rounds had written
+(``5_1_grt_clock.odb``), since only the repair script had changed, and its
+stamp was written before the run, so that ``make`` takes the result as its
+own.
+
+Detailed routing (``make -f flow/stages.mk LEVEL=rop THREADS=14 final``)
+ended clean in 47 min 37 s, with 16,108, 1,497, 695, 8 and 0 violations
+after its passes (T15: 56 minutes), and 662,963 um of wire. The ECO read
+setup -19.1 ps and hold -2.7 ps after extraction. Nine Vt swaps found at
+SS alone took setup to +1.6 ps, and one hold swap, a scan input buffer
+(``scan_in_27_buffer11296``) to RVT, took hold to +0.2 ps. The new rule
+that lets the ECO swap a launching register was not needed here. The final
+stage wrote the views and GDS (71,836 um2, 49%). The layout picture is
+``rop_final.png``.
+
+The project's own checks on T16 with P17:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - T15 (P16)
+     - T16 (P17)
+   * - Flat setup, func, SS
+     - +1.8 ps
+     - +1.6 ps
+   * - Flat hold, func and shift, SS
+     - -1.3 ps
+     - +6.7 ps
+   * - Flat hold, func and shift, FF
+     - +2.3 ps
+     - +0.2 ps
+   * - Scan enable pins unconstrained in flat shift timing
+     - 41,917
+     - 41,917
+   * - Port registers of each copy against the flat mean
+     - worst u_part1 +46.4 ps at SS
+     - worst u_part2 +35.9 ps at SS, limit 46.9 ps
+   * - Layout targets
+     - SLVT 6.2% of 78,589 cells, channels 9.936 um
+     - SLVT 6.2% of 79,225 cells, channels 9.936 um
+
+A probe on the global-route database, routed again from scratch with the
+slow corner alone, read setup -64.5 ps at
+``u_texture.u_filter.row_top[15]``, where the stage's own report read
+-23.6 ps. That path is the texture filter's select registers to its row
+registers, whose clock gates are 76 ps apart (the launch gate has three
+buffer levels after it, the capture gate two). The same probe found 33
+pins over the 320 ps slew limit at SS, up to 369 ps (``_88586_/Y``), and
+``u_resolve.resolve_data[198]/SI`` among them at 333.9 ps, which the
+stage's repair had not seen. Neither was followed further.
+
+Not run on T16: the sign-off command, scan shift and four-state
+simulations. Its whole sign-off run is the next step.
