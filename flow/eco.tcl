@@ -48,6 +48,180 @@ foreach line [split [string trim [read $list]] \n] {
 }
 close $list
 
+# The next faster Vt of a cell, or "" where it has none. Registers go no
+# faster than LVT, because the kit update bans SLVT scan flops.
+proc faster_master {master} {
+  set name [$master getName]
+  set steps {_ASAP7_75t_R _ASAP7_75t_L}
+  if {![regexp {^(SDF|DFF)} $name]} {
+    lappend steps _ASAP7_75t_L _ASAP7_75t_SL
+  }
+  foreach {from to} $steps {
+    if {[string match *$from $name]} {
+      set faster [[ord::get_db] findMaster [string range $name 0 end-[string length $from]]$to]
+      return [expr {$faster eq "NULL" ? "" : $faster}]
+    }
+  }
+  return ""
+}
+
+# PORT REGISTER CLOCKS
+# Sign-off holds the port registers to 5% of the period of the registers'
+# mean clock arrival. On T16 the 64 resolve data registers under the copy
+# of the resolve pin gate came out 59.7 ps late at SS, a buffer level deeper
+# than those under the gate itself. The clock cells from such registers up
+# to their clock gate, the gate included, go to a faster Vt one step at a
+# time, while the late registers' offsets fall and setup and hold keep
+# their slack.
+source flow/clock.tcl
+set skew_target [expr {0.04 * $::env(CLOCK_PERIOD)}]
+set port_registers [port_registers]
+
+proc late_offsets {registers corner target} {
+  set late {}
+  dict for {inst offset} [port_register_offsets $registers $corner] {
+    if {$offset > $target} {
+      dict set late $inst $offset
+    }
+  }
+  return $late
+}
+
+proc offset_range {registers corner} {
+  set worst -1e9
+  set total 0.0
+  dict for {inst offset} [port_register_offsets $registers $corner] {
+    set worst [expr {max($worst, $offset)}]
+    set total [expr {$total + $offset}]
+  }
+  return [list $worst $total]
+}
+
+set late [late_offsets $port_registers SS $skew_target]
+set clock_cells {}
+dict for {inst offset} $late {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|ICG)} [[$driver getMaster] getName]]} break
+    dict set clock_cells [$driver getName] 1
+    if {[string match ICG* [[$driver getMaster] getName]]} break
+    set net [[$driver findITerm A] getNet]
+  }
+}
+set clock_swaps 0
+if {[dict size $late]} {
+  lassign [offset_range [dict keys $late] SS] skew_before current
+  lassign [worst_slacks] setup_floor hold_floor
+  set setup_floor [expr {min($setup_floor, 0.0)}]
+  set hold_floor [expr {min($hold_floor, 0.0)}]
+  for {set step 0} {$step < 2} {incr step} {
+    foreach name [dict keys $clock_cells] {
+      set db_inst [$block findInst $name]
+      set master [$db_inst getMaster]
+      set faster [faster_master $master]
+      if {$faster eq ""} continue
+      $db_inst swapMaster $faster
+      lassign [offset_range [dict keys $late] SS] latest total
+      lassign [worst_slacks] setup hold
+      if {$total >= $current || $setup < $setup_floor || $hold < $hold_floor} {
+        $db_inst swapMaster $master
+        continue
+      }
+      set current $total
+      incr clock_swaps
+    }
+  }
+  puts [format "ECO: %d port registers over %.1f ps late at SS, %d clock cells, %d Vt swaps, latest %.1f ps before, %.1f ps after" \
+    [dict size $late] $skew_target [dict size $clock_cells] $clock_swaps $skew_before \
+    [lindex [offset_range [dict keys $late] SS] 0]]
+} else {
+  puts [format "ECO: no port register over %.1f ps late at SS" $skew_target]
+}
+
+# SLEW
+# Drivers of nets over the slew limit after extraction go to a faster Vt.
+# The flow's layer RC gives long M6 wires about 12% less capacitance than
+# extraction, and the corridor buses to the partitions up to 40% less (T16),
+# so INVx2 and INVx3 drivers there reached 432 ps at SS. A swap is kept
+# while the hold slack at the driver's outputs stays at zero or above, and
+# the hold rounds below leave the cell alone.
+proc slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -digits 1
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $line -> pin]} {
+      lappend pins $pin
+    } elseif {[string match *VIOLATED* $line]} {
+      error "ECO: unparsed slew line: $line"
+    }
+  }
+  return $pins
+}
+
+# The worst slack (slack_max or slack_min) at a cell's outputs, in ps.
+proc slack_at {inst property} {
+  set worst 1e9
+  foreach pin [get_pins -quiet -of_objects $inst -filter "direction==output"] {
+    set slack [get_property $pin $property]
+    if {$slack ne "" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+set slew_tried {}
+set slew_kept {}
+set slew_swaps 0
+set slew_before [llength [slew_violators]]
+for {set round 0} {$round < 3} {incr round} {
+  set drivers {}
+  foreach pin [slew_violators] {
+    set sta_pin [get_pins -quiet $pin]
+    if {$sta_pin eq ""} continue
+    set iterm [sta::sta_to_db_pin $sta_pin]
+    if {$iterm eq "" || $iterm eq "NULL"} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    foreach net_iterm [$net getITerms] {
+      if {[$net_iterm isOutputSignal] && [[[$net_iterm getInst] getMaster] getType] eq "CORE"} {
+        dict set drivers [[$net_iterm getInst] getName] 1
+      }
+    }
+  }
+  set swapped 0
+  foreach name [dict keys $drivers] {
+    if {[dict exists $slew_tried $name]} continue
+    set db_inst [$block findInst $name]
+    set master [$db_inst getMaster]
+    set faster [faster_master $master]
+    if {$faster eq ""} {
+      dict set slew_tried $name 1
+      continue
+    }
+    $db_inst swapMaster $faster
+    if {[slack_at [get_cells $name] slack_min] < 0} {
+      $db_inst swapMaster $master
+      dict set slew_tried $name 1
+      continue
+    }
+    dict set slew_kept $name 1
+    incr slew_swaps
+    incr swapped
+  }
+  if {!$swapped} break
+}
+puts [format "ECO: %d slew swaps to a faster Vt, slew violations %d before, %d after" \
+  $slew_swaps $slew_before [llength [slew_violators]]]
+
 # The next slower Vt of a cell, or "" where it has none.
 proc slower_master {master} {
   set name [$master getName]
@@ -58,18 +232,6 @@ proc slower_master {master} {
     }
   }
   return ""
-}
-
-# The worst setup slack at a cell's outputs, in ps.
-proc setup_slack_at {inst} {
-  set worst 1e9
-  foreach pin [get_pins -quiet -of_objects $inst -filter "direction==output"] {
-    set slack [get_property $pin slack_max]
-    if {$slack ne "" && $slack < $worst} {
-      set worst $slack
-    }
-  }
-  return $worst
 }
 
 # The worst setup slack at any pin of a register, in ps: a slower register
@@ -93,7 +255,7 @@ proc register_setup_slack {inst} {
 # other cell on it. A swap that would break setup is undone and the cell is
 # not tried again. The paths' cells are listed before any swap, since a swap
 # retimes the design and frees the path objects.
-set tried {}
+set tried $slew_kept
 set hold_swaps 0
 for {set round 0} {$round < 40} {incr round} {
   set paths {}
@@ -144,7 +306,7 @@ for {set round 0} {$round < 40} {incr round} {
         continue
       }
       $db_inst swapMaster $slower
-      set slack [expr {$launching ? [register_setup_slack $inst] : [setup_slack_at $inst]}]
+      set slack [expr {$launching ? [register_setup_slack $inst] : [slack_at $inst slack_max]}]
       if {$slack < $::env(SETUP_MARGIN)} {
         $db_inst swapMaster $master
         dict set tried $name 1

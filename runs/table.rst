@@ -382,10 +382,22 @@ the final stage. Each figure is from the last stage that the run reached.
      - 0
      - +0.2 extracted after 1 ECO swap (-2.7 before)
      - 0
+     - 0 router (sign-off DRC 0)
+     - 71,836
+   * - T17
+     - rop
+     - T16's routed database through the ECO with clock and slew swaps
+     - final views
+     - 56,829 synthesized
+     - 49%
+     - +1.6 extracted after 91 ECO swaps
+     - 0
+     - +2.7 extracted
+     - 0
      - 0 router
      - 71,836
 
 Records: ``synthesis-blend-units.rst`` (cell counts and the number of blend
 units), ``placement-trial.rst`` (runs P1 to T4), ``first-full-pass.rst``
 (runs P3 to P6 and T5), ``top-clock-tree.rst`` (the top's clock
-structure, runs P7, T6 to T8), ``top-route.rst`` (runs P8, T9 and T9b) and ``top-closure.rst`` (runs T9c, T10, P9 to P17 and T11 to T16).
+structure, runs P7, T6 to T8), ``top-route.rst`` (runs P8, T9 and T9b) and ``top-closure.rst`` (runs T9c, T10, P9 to P17 and T11 to T17).

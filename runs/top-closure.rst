@@ -1031,5 +1031,58 @@ pins over the 320 ps slew limit at SS, up to 369 ps (``_88586_/Y``), and
 ``u_resolve.resolve_data[198]/SI`` among them at 333.9 ps, which the
 stage's repair had not seen. Neither was followed further.
 
-Not run on T16: the sign-off command, scan shift and four-state
-simulations. Its whole sign-off run is the next step.
+Whole sign-off run and ECO for slew and port clocks (T16, T17)
+--------------------------------------------------------------
+
+The whole ``signoff run signoff/rop.toml -j 12`` on T16 (``build/so_t16``,
+with P17's run as the partition's) finished in 64 minutes:
+
+.. code-block:: text
+
+   SIGNOFF FAIL rop (not signed off): 22 passed; failed: ir, drc, slack; open: size, clocks, electrical, goals, record
+   fail slew/func/SS: 59 pins over; worst _50591_/Y 0.4318 ns (at most 0.32), _89682_/Y 0.3955 ns (at most 0.32)
+   fail port_skew/func/SS/clk: 0.059702 ns (at most 0.0469), u_resolve.resolve_data[128]$_DFF_P_/CLK at 0.6173, mean 0.5576; 64 of 819 port registers over
+   fail slew/func/TT: 80.043 ps (at most 60), u_texture.u_filter.select_difference[6][2]$_DFF_P_/CLK; 16 of 15443 pins over
+
+The three failures are pending rows that no longer fail, so the rows were
+removed. Slack passes in both modes at every corner (setup +1.6 ps at SS,
+hold +0.16 ps at FF). The deck found no marker outside the rules that stock
+blocks break, on 308 of 1,537 windows, so the rebuilt grid's vias are clean
+when routed. Static IR drop is 1.29% on VDD and 1.62% on VSS against the
+top's 2.0% share, at 220.26 mW (an estimate, since the SRAM power is the
+specification's figure). Scan shift (40 of 40 chains) and the four-state
+run pass on T16.
+
+The slew misses are the corridor buses to the partitions. Their drivers
+are INVx2 and INVx3 at RVT on about 200 um of M6, and extraction puts
+51.3 fF on ``g_corridor[1].u_span_mid.data_out[85]`` where the flow's layer
+RC gives 36.5 fF for the same wire. Over T16's 1,239 nets longer than
+100 um the ratio of extracted to estimated capacitance has a median of 0.89
+and a 90th percentile of 1.11, and M6 alone fits 12% above the layer RC,
+so the flow's repair did not see these nets. The late port registers are
+the 64 resolve data registers under the copy of the resolve pin gate,
+which has one buffer level more than the gate itself. The clock slew is one
+texture filter leaf whose wire takes 15 ps at the buffer to 71 ps at SS at
+its registers, and is not changed here.
+
+The ECO stage now swaps, in the same session as its other swaps, the clock
+cells between late port registers and their clock gate to a faster Vt
+while their offsets fall and setup and hold keep their slack, and the
+drivers of nets over the slew limit while hold at their outputs stays at
+zero or above. Registers go no faster than LVT. T17 is T16's routed
+database through this ECO (``make -f flow/stages.mk LEVEL=rop THREADS=14
+final``):
+
+.. code-block:: text
+
+   ECO: 128 port registers over 37.5 ps late at SS, 28 clock cells, 29 Vt swaps, latest 59.7 ps before, 19.0 ps after
+   ECO: 53 slew swaps to a faster Vt, slew violations 59 before, 7 after
+   ECO: 2 hold swaps to a slower Vt in 1 rounds
+   ECO: 91 cells swapped, after, setup 1.6 ps, hold 2.7 ps
+
+The seven pins left are scan hops of about 105 um from resolve data
+registers, already at LVT, to the next register's SI. On P17's routed
+database the new stage makes no swap and writes the same database.
+
+Not run on T17: the sign-off command and the project's own checks. Its
+whole sign-off run is the next step.

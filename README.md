@@ -26,7 +26,12 @@ hold, but its whole sign-off run has not been made yet. T16, the same top
 rebuilt from synthesis on P17's views, repairs hold at global route in 10
 minutes where T15 took 80, is routed clean to GDS, and meets setup and
 hold in the project's flat timing of both modes at SS and FF (+1.6 ps and
-+0.2 ps). Its sign-off run has not been made. See
++0.2 ps). Its whole sign-off run (64 minutes) passes slack, DRC and IR
+drop and leaves slew on 59 corridor pins (431.8 ps against 320 ps), 64
+late port registers (+59.7 ps against 46.9 ps), one clock leaf's slew, the
+size and blend goal rows and the record open. T17 is T16 through an ECO
+that also swaps slew drivers and late port clocks to a faster Vt, and has
+no sign-off run yet. See
 `runs/top-closure.rst` and
 `runs/top-route.rst`. The partition's picture is
 `runs/pixel_pair_final.png`.
@@ -41,13 +46,13 @@ flow's reports and the project's own checks.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Clock at SS, 0.63 V, 100 C | 0.938 ns, WNS >= 0 | pixel_pair +6.0 ps (sign-off slack check, P16), +9.1 ps in P14; rop -26.2 ps on 5 texture fill inputs (sign-off slack check, T13), -50.1 ps in flat timing (own check, T13); +1.8 ps in flat timing (own check, T15 with P16), +1.6 ps (own check, T16 with P17) | P16, P14, T13, T15, T16 |
-| Hold at FF | no violation | pixel_pair +1.7 ps (sign-off slack check, P16), +2.5 ps in P14; rop +5.7 ps in func (sign-off), -84.3 ps in shift at SS on the reset synchronizer removal and -25.5 ps on scan inputs (sign-off slack check, T13); flat func +3.8 ps (own check, T13 with P14); flat -1.3 ps at SS in func and shift, +2.3 ps at FF (own check, T15); flat +6.7 ps at SS and +0.2 ps at FF in func and shift (own check, T16 with P17) | P16, P14, T13, T15, T16 |
+| Clock at SS, 0.63 V, 100 C | 0.938 ns, WNS >= 0 | pixel_pair +6.0 ps (sign-off slack check, P16), +9.1 ps in P14; rop -26.2 ps on 5 texture fill inputs (sign-off slack check, T13), -50.1 ps in flat timing (own check, T13); +1.8 ps in flat timing (own check, T15 with P16), +1.6 ps (own check, T16 with P17); +1.6 ps (sign-off slack check, T16) | P16, P14, T13, T15, T16 |
+| Hold at FF | no violation | pixel_pair +1.7 ps (sign-off slack check, P16), +2.5 ps in P14; rop +5.7 ps in func (sign-off), -84.3 ps in shift at SS on the reset synchronizer removal and -25.5 ps on scan inputs (sign-off slack check, T13); flat func +3.8 ps (own check, T13 with P14); flat -1.3 ps at SS in func and shift, +2.3 ps at FF (own check, T15); flat +6.7 ps at SS and +0.2 ps at FF in func and shift (own check, T16 with P17); +0.16 ps at FF (sign-off slack check, T16) | P16, P14, T13, T15, T16 |
 | SLVT share | at most 32% of cells | pixel_pair 13.9% (own check, P16), rop 6.1% of 77,510 cells (own check, T13) | P16, T13 |
 | Partition utilization | 54% | 51.3% routed (own check; 118.80 um square outline, core fixed at 116.64 um) | P16 |
 | Channels between partitions | at most 10 um | 9.936 um (own check, T13) | T13 |
-| Static IR drop | 2.5% (0.5% partition, 2.0% top) | pixel_pair 0.297% (sign-off ir check, P16; estimate: 3 mW SRAM figure); rop 4.54% at 220.4 mW (sign-off ir check, T13; estimate), 1.29% on VDD for the new grid on T13's power (OpenROAD's solver, own estimate) | P16, T13 |
-| Port registers of the partition | within 5% of the period of the mean | 27.3 ps (sign-off clocks check, P16 and P17); at the top, u_part3's +48.5 ps from the flat mean (own check, T13), within 46.4 ps in T15 and 35.9 ps in T16 (own check, u_part2 at SS) | P16, P17, T13, T15, T16 |
+| Static IR drop | 2.5% (0.5% partition, 2.0% top) | pixel_pair 0.297% (sign-off ir check, P16; estimate: 3 mW SRAM figure); rop 4.54% at 220.4 mW (sign-off ir check, T13; estimate), 1.29% on VDD and 1.62% on VSS at 220.26 mW (sign-off ir check, T16; estimate) | P16, T16 |
+| Port registers of the partition | within 5% of the period of the mean | 27.3 ps (sign-off clocks check, P16 and P17); at the top, u_part3's +48.5 ps from the flat mean (own check, T13), within 46.4 ps in T15 and 35.9 ps in T16 (own check, u_part2 at SS); the top's own port registers +59.7 ps at SS (sign-off clocks check, T16) | P16, P17, T13, T15, T16 |
 | Cells | about 112,000 | 178,217 synthesized kit cells (4 x 30,347 + 56,829) | synthesis of P10 and T11 |
 | SRAMs | 24 | 24 (16 tile buffers, 8 texture banks) | T13 |
 | Opaque fill | 8 pixels per clock | 8.000 | workload run |
