@@ -1,5 +1,18 @@
 source flow/load.tcl
-load_design $level_dir/5_2_route.odb
+source flow/eco_slew.tcl
+
+# NEW WIRING
+# Clock leaves and register outputs over the slew limit that a Vt swap cannot
+# mend are listed with the slow corner alone and rewired on the routed
+# database first. A level with nothing to rewire goes on from its routed
+# database as it is.
+exec env CORNERS=SS openroad -no_init -no_splash -exit flow/eco_wiring.tcl >@ stdout 2>@ stderr
+set routed $level_dir/5_2_route.odb
+if {[file size $level_dir/5_3_eco_wiring.txt]} {
+  exec openroad -no_init -no_splash -exit flow/eco_route.tcl >@ stdout 2>@ stderr
+  set routed $level_dir/5_3_eco_route.odb
+}
+load_design $routed
 set block [ord::get_db_block]
 
 proc extract {spef} {
@@ -34,11 +47,10 @@ puts [format "ECO: before, setup %.1f ps, hold %.1f ps" $setup_before $hold_befo
 # found in a session with the slow corner alone (eco_setup.tcl), and hold
 # by swapping cells on the failing paths to a slower one. Every Vt
 # of a cell has the same footprint and pins, so placement and wiring stay
-# as they are. New hold buffers would need new wiring, and the router's
-# incremental mode broke down on trials (hundreds of thousands of
-# violations on a partition). The swaps run inside an incremental global
-# route, without which the router's callback on each swap crashes.
-exec env CORNERS=SS openroad -no_init -no_splash -exit flow/eco_setup.tcl >@ stdout 2>@ stderr
+# as they are. New hold buffers would need new wiring, which costs a whole
+# detailed route (see eco_route.tcl). The swaps run inside an incremental
+# global route, without which the router's callback on each swap crashes.
+exec env CORNERS=SS ROUTED_DB=$routed openroad -no_init -no_splash -exit flow/eco_setup.tcl >@ stdout 2>@ stderr
 global_route -start_incremental
 set list [open $level_dir/5_3_eco_setup.txt r]
 foreach line [split [string trim [read $list]] \n] {
@@ -151,20 +163,6 @@ if {[dict size $late]} {
 # so INVx2 and INVx3 drivers there reached 432 ps at SS. A swap is kept
 # while the hold slack at the driver's outputs stays at zero or above, and
 # the hold rounds below leave the cell alone.
-proc slew_violators {} {
-  sta::redirect_string_begin
-  report_check_types -max_slew -violators -digits 1
-  set text [sta::redirect_string_end]
-  set pins {}
-  foreach line [split $text \n] {
-    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $line -> pin]} {
-      lappend pins $pin
-    } elseif {[string match *VIOLATED* $line]} {
-      error "ECO: unparsed slew line: $line"
-    }
-  }
-  return $pins
-}
 
 # The worst slack (slack_max or slack_min) at a cell's outputs, in ps.
 proc slack_at {inst property} {
@@ -341,7 +339,7 @@ if {$setup_after < 0 || $hold_after < 0} {
 # net10078 and net10086 this way). A session without a global router takes
 # the swaps without the callback crash.
 set script [open $level_dir/5_3_eco_swaps.tcl w]
-puts $script "read_db $level_dir/5_2_route.odb"
+puts $script "read_db $routed"
 foreach swap $swaps {
   lassign $swap name master
   puts $script "\[\[ord::get_db_block\] findInst [list $name]\] swapMaster \[\[ord::get_db\] findMaster $master\]"

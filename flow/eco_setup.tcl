@@ -3,7 +3,7 @@
 # register chosen for both, and P12's ECO read +8.4 ps where sign-off read
 # -2.4 ps on the texel inputs.
 source flow/load.tcl
-load_design $level_dir/5_2_route.odb
+load_design $::env(ROUTED_DB)
 read_spef $level_dir/5_3_eco.spef
 set ::flow_test_free 1
 set ::clock_tree_built 1

@@ -146,14 +146,23 @@ $(LEVEL_DIR)/5_2_route.odb: $(LEVEL_DIR)/5_2_route.sha | $(LOGS)
 	grep -E '^ROUTE:' $(LOGS)/5_2_route.log
 
 # ECO
-# Setup misses left after detailed routing are repaired on the routed
-# database with extracted parasitics, by Vt swaps alone. Hold misses are
-# reported and left to sign-off, and a database that meets timing passes
+# Clock leaves and register outputs over the slew targets are rewired first (new
+# wiring on the routed database). Setup misses are then repaired with
+# extracted parasitics by Vt swaps alone, and hold misses by swaps to a
+# slower Vt where setup allows. A database that meets every target passes
 # unchanged.
-ECO_SETTINGS := SDC DONT_USE CORNERS RCX_RULES SETUP_MARGIN
+# Slew targets at SS in ps, below sign-off's limits (60 ps at a register's
+# clock pin at TT, 320 ps on data), since its parasitics read the worst
+# nets about 12% slower than the flow's extraction
+ECO_CLOCK_SLEW ?= 45
+ECO_SLEW ?= 280
+ECO_BUFFER ?= BUFx4_ASAP7_75t_R
+ECO_SETTINGS := SDC DONT_USE CORNERS RCX_RULES SETUP_MARGIN ECO_CLOCK_SLEW ECO_SLEW ECO_BUFFER \
+  MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER ROUTING_ADJUSTMENT THREADS
 $(LEVEL_DIR)/5_3_eco.sha $(LEVEL_DIR)/5_3_eco.odb: private CORNERS := SS FF
 $(LEVEL_DIR)/5_3_eco.sha: $(LEVEL_DIR)/5_2_route.odb FORCE
-	@$(call stamp,$(ECO_SETTINGS),$(LEVEL_DIR)/5_2_route.odb flow/eco.tcl flow/eco_setup.tcl flow/clock.tcl flow/load.tcl $(SDC_FILES) $(FLOW_TEST_SDC))
+	@$(call stamp,$(ECO_SETTINGS),$(LEVEL_DIR)/5_2_route.odb flow/eco.tcl flow/eco_setup.tcl \
+	  flow/eco_wiring.tcl flow/eco_route.tcl flow/eco_slew.tcl flow/opens.tcl flow/clock.tcl flow/load.tcl $(SDC_FILES) $(FLOW_TEST_SDC))
 
 $(LEVEL_DIR)/5_3_eco.odb: $(LEVEL_DIR)/5_3_eco.sha | $(LOGS)
 	$(call openroad,flow/eco.tcl,5_3_eco)

@@ -177,6 +177,17 @@ lap constrained
 # through the kit's clock gate, so every register behind a gate would go
 # untimed in shift. The shift run therefore frees scan_en again, which
 # times the functional and the shift paths together at the shift clock.
+# Freed, scan_en gets the 4.0 ns budget of the other test inputs in each
+# domain, and only the same domain's registers time it, as for a scan_in.
 if {$mode eq "shift"} {
   unset_case_analysis [get_ports scan_en]
+  set first ""
+  foreach clock {clk reg_clk} {
+    set reference [at_mean_arrival $clock]
+    set_input_delay {*}$reference -max 4000 {*}$first [get_ports scan_en]
+    set_input_delay {*}$reference -min 0 -add_delay [get_ports scan_en]
+    set first -add_delay
+  }
+  set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks reg_clk]
+  set_false_path -from [get_clocks reg_clk] -through [get_ports scan_en] -to [get_clocks clk]
 }
