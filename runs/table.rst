@@ -390,14 +390,26 @@ the final stage. Each figure is from the last stage that the run reached.
      - final views
      - 56,829 synthesized
      - 49%
-     - +1.6 extracted after 91 ECO swaps
+     - +1.6 extracted after 91 ECO swaps, +1.6 sign-off
      - 0
-     - +2.7 extracted
+     - +2.7 extracted, +1.7 sign-off (shift at FF)
      - 0
-     - 0 router
+     - 0 router (sign-off DRC 0)
      - 71,836
+   * - T18
+     - rop
+     - T16's routed database through the ECO with new wiring (3 clock leaf buffers moved, 7 register output buffers, whole design routed again), then clock and slew swaps
+     - final views
+     - 56,829 synthesized
+     - 49%
+     - +0.5 extracted after 87 ECO swaps (-18.3 before), +0.5 sign-off
+     - 0
+     - +2.0 extracted, +1.3 sign-off (shift at FF)
+     - 0
+     - 0 router (sign-off DRC 0)
+     - 71,837
 
 Records: ``synthesis-blend-units.rst`` (cell counts and the number of blend
 units), ``placement-trial.rst`` (runs P1 to T4), ``first-full-pass.rst``
 (runs P3 to P6 and T5), ``top-clock-tree.rst`` (the top's clock
-structure, runs P7, T6 to T8), ``top-route.rst`` (runs P8, T9 and T9b) and ``top-closure.rst`` (runs T9c, T10, P9 to P17 and T11 to T17).
+structure, runs P7, T6 to T8), ``top-route.rst`` (runs P8, T9 and T9b) and ``top-closure.rst`` (runs T9c, T10, P9 to P17 and T11 to T18).

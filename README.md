@@ -7,34 +7,25 @@ tiles in RGBA8 and D24S8 and is implemented on ASAP7 at 1.066 GHz (0.938 ns) as
 an L-shaped top, `rop`, holding four copies of the hardened partition
 `pixel_pair` and 24 SRAMs in all.
 
-![rop, routed (run T16)](runs/rop_final.png)
+![rop, routed (run T18)](runs/rop_final.png)
 
 The design is **not signed off**. The partition `pixel_pair` gives SIGNOFF
-PASS in its own sign-off run (run P17, rebuilt by `make` from synthesis with
-the current scripts, with the same figures as P16), as it did in runs P7
-and P14. The last top with a whole sign-off
-run is T13 (routed on its own clock balancing with P14's views, no router
-violation, no open net, GDS), which ends SIGNOFF FAIL on the top power
-grid (DRC at its via stacks, static drop 4.54%), port-register skew, slew
-at scan inputs and the missing record, and leaves setup and shift-mode hold
-misses of up to 84 ps open (see `signoff/pending`). The top grid, the bump
-feed, the scan inputs and the order in which the flow reads its
-constraints have been reworked since. The next top on them (run T15, with
-P16's views) is routed clean to GDS, and the project's own checks on it
-show setup met in flat timing (+1.8 ps) and one shift path 1.3 ps short of
-hold, but its whole sign-off run has not been made yet. T16, the same top
-rebuilt from synthesis on P17's views, repairs hold at global route in 10
-minutes where T15 took 80, is routed clean to GDS, and meets setup and
-hold in the project's flat timing of both modes at SS and FF (+1.6 ps and
-+0.2 ps). Its whole sign-off run (64 minutes) passes slack, DRC and IR
-drop and leaves slew on 59 corridor pins (431.8 ps against 320 ps), 64
-late port registers (+59.7 ps against 46.9 ps), one clock leaf's slew, the
-size and blend goal rows and the record open. T17 is T16 through an ECO
-that also swaps slew drivers and late port clocks to a faster Vt, and has
-no sign-off run yet. See
-`runs/top-closure.rst` and
-`runs/top-route.rst`. The partition's picture is
-`runs/pixel_pair_final.png`.
+PASS in its own sign-off run (run P17, rebuilt by `make` from synthesis,
+and P17c, the same database judged again). The top's latest whole
+sign-off run is on T18: the top rebuilt from synthesis on P17's views
+(T16) and taken through the ECO stage, which rewires three clock leaves
+and seven register outputs, routes the design again and swaps Vt for
+setup, hold, slew and late port registers. It ends `SIGNOFF OPEN rop: 27
+passed; open: size, goals, record`. Slack, slew, clocks, DRC, LVS, IR drop
+and the levels check pass, with thin margins (setup +0.5 ps at SS, hold
++1.3 ps at FF, slew 319.3 ps against 320 ps). The open rows are the top's
+synthesized size and the blended-fill goal, both consequences of the
+design's size (see below), and the record of the top's figures, which is
+written by a run with `--record`. The project's own checks (flat timing in
+both modes at SS and FF, port skew across the hierarchy, scan shift,
+four-state and layout targets) all pass on T18. See
+`runs/top-closure.rst` and `runs/top-route.rst`. The partition's picture
+is `runs/pixel_pair_final.png`.
 
 ## Targets and results
 
@@ -46,13 +37,13 @@ flow's reports and the project's own checks.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Clock at SS, 0.63 V, 100 C | 0.938 ns, WNS >= 0 | pixel_pair +6.0 ps (sign-off slack check, P16), +9.1 ps in P14; rop -26.2 ps on 5 texture fill inputs (sign-off slack check, T13), -50.1 ps in flat timing (own check, T13); +1.8 ps in flat timing (own check, T15 with P16), +1.6 ps (own check, T16 with P17); +1.6 ps (sign-off slack check, T16) | P16, P14, T13, T15, T16 |
-| Hold at FF | no violation | pixel_pair +1.7 ps (sign-off slack check, P16), +2.5 ps in P14; rop +5.7 ps in func (sign-off), -84.3 ps in shift at SS on the reset synchronizer removal and -25.5 ps on scan inputs (sign-off slack check, T13); flat func +3.8 ps (own check, T13 with P14); flat -1.3 ps at SS in func and shift, +2.3 ps at FF (own check, T15); flat +6.7 ps at SS and +0.2 ps at FF in func and shift (own check, T16 with P17); +0.16 ps at FF (sign-off slack check, T16) | P16, P14, T13, T15, T16 |
-| SLVT share | at most 32% of cells | pixel_pair 13.9% (own check, P16), rop 6.1% of 77,510 cells (own check, T13) | P16, T13 |
+| Clock at SS, 0.63 V, 100 C | 0.938 ns, WNS >= 0 | pixel_pair +6.0 ps (sign-off slack check, P17c); rop +0.5 ps (sign-off slack check, T18), +0.5 ps in flat timing (own check, T18 with P17) | P17c, T18 |
+| Hold at FF | no violation | pixel_pair +1.7 ps (sign-off slack check, P17c); rop +2.0 ps in func and +1.3 ps in shift (sign-off slack check, T18), +2.0 ps in flat timing of both modes (own check, T18 with P17) | P17c, T18 |
+| SLVT share | at most 32% of cells | pixel_pair 13.9% (own check, P16), rop 6.2% of 79,232 cells (own check, T18) | P16, T18 |
 | Partition utilization | 54% | 51.3% routed (own check; 118.80 um square outline, core fixed at 116.64 um) | P16 |
-| Channels between partitions | at most 10 um | 9.936 um (own check, T13) | T13 |
-| Static IR drop | 2.5% (0.5% partition, 2.0% top) | pixel_pair 0.297% (sign-off ir check, P16; estimate: 3 mW SRAM figure); rop 4.54% at 220.4 mW (sign-off ir check, T13; estimate), 1.29% on VDD and 1.62% on VSS at 220.26 mW (sign-off ir check, T16; estimate) | P16, T16 |
-| Port registers of the partition | within 5% of the period of the mean | 27.3 ps (sign-off clocks check, P16 and P17); at the top, u_part3's +48.5 ps from the flat mean (own check, T13), within 46.4 ps in T15 and 35.9 ps in T16 (own check, u_part2 at SS); the top's own port registers +59.7 ps at SS (sign-off clocks check, T16) | P16, P17, T13, T15, T16 |
+| Channels between partitions | at most 10 um | 9.936 um (own check, T18) | T18 |
+| Static IR drop | 2.5% (0.5% partition, 2.0% top) | pixel_pair 0.297% (sign-off ir check, P17c; estimate: 3 mW SRAM figure); rop 1.29% on VDD and 1.62% on VSS at 220.3 mW (sign-off ir check, T18; estimate) | P17c, T18 |
+| Port registers | within 5% of the period of the mean | pixel_pair 27.3 ps (sign-off clocks check, P17c); at the top, u_part2's +36.0 ps from the flat mean (own check, T18); the top's own port registers within 39.5 ps at FF (sign-off clocks check, T18) | P17c, T18 |
 | Cells | about 112,000 | 178,217 synthesized kit cells (4 x 30,347 + 56,829) | synthesis of P10 and T11 |
 | SRAMs | 24 | 24 (16 tile buffers, 8 texture banks) | T13 |
 | Opaque fill | 8 pixels per clock | 8.000 | workload run |
@@ -66,17 +57,12 @@ flow's reports and the project's own checks.
 | Coverage | 90% of lines and branches | 99.8% lines, 99.2% branches | function check, in CI |
 | ECO | no banned cell, at most 6% changed | not started | |
 
-What is open at the top (run T13, see `signoff/pending`): setup at SS on
-five texture fill inputs, removal and hold in shift mode on the reset
-synchronizers and scan inputs, DRC at the power grid's via stacks over M6
-and M7, slew on scan-input pins, u_part3's port registers 48.5 ps from the
-flat mean, and flat setup on the texture fill inputs. The top's rtl,
-crossings and lvs checks now pass. Also open: the top's synthesized size
-(53,521 cells without buffers and ties against the size bar of 48,000) and
-the blended-fill goal, both in `signoff/pending`, and the total cell count,
-which is 1.6 times the specification's figure. The top's static drop, 4.54% against its 2.0%
-share, is open as well. The rebuilt grid is estimated at 1.29% on the same
-power and has not yet been measured by sign-off.
+What is open at the top (run T18, see `signoff/pending`): the top's
+synthesized size (53,521 cells without buffers and ties against the size
+bar of 48,000) and the blended-fill goal, which the choice of one blend
+unit per partition leaves at four pixels per clock, and the record of the
+top's figures. The total cell count is 1.6 times the specification's
+figure.
 
 The function figures come from the sign-off function checks on the RTL of
 commit 8beb247.
@@ -127,10 +113,11 @@ make signoff         # every level to GDS, then signoff and the own checks
 
 The stages are synthesis, floorplan, placement, clock tree (`cts`), global
 route (`grt`), detailed route (`route`), the routed-database ECO (`eco`:
-Vt swaps with extracted parasitics, faster ones for setup found with the
-slow corner alone as sign-off times it, slower ones for hold, each cell
-keeping its own kind, applied to the routed database as read, so that
-wiring and placement stay as they are) and the final views (`final`: fill, DEF, netlist, SDC, SPEF,
+first new wiring where a Vt swap cannot help, that is clock leaf buffers
+moved to their registers and buffers beside registers for far loads, with
+the design routed again, then Vt swaps with extracted parasitics, faster
+ones for setup found with the slow corner alone as sign-off times it, for
+late port registers and for slew, slower ones for hold) and the final views (`final`: fill, DEF, netlist, SDC, SPEF,
 GDS and a picture), each a target at either level (`pixel_pair-cts`,
 `rop-final` and so on). `build/` holds every result and
 is not committed. Each stage writes a database and is redone only when the
