@@ -20,8 +20,9 @@ passed; open: size, goals, record`. Slack, slew, clocks, DRC, LVS, IR drop
 and the levels check pass, with thin margins (setup +0.5 ps at SS, hold
 +1.3 ps at FF, slew 319.3 ps against 320 ps). The open rows are the top's
 synthesized size and the blended-fill goal, both consequences of the
-design's size (see below), and the record of the top's figures, which is
-written by a run with `--record`. The project's own checks (flat timing in
+design's size (see below). A second whole run with `--record` (T18,
+`SIGNOFF OPEN rop: 27 passed; open: size, goals`) wrote the top's figures
+to `runs/signoff.csv`. The project's own checks (flat timing in
 both modes at SS and FF, port skew across the hierarchy, scan shift,
 four-state and layout targets) all pass on T18. See
 `runs/top-closure.rst` and `runs/top-route.rst`. The partition's picture
@@ -60,8 +61,7 @@ flow's reports and the project's own checks.
 What is open at the top (run T18, see `signoff/pending`): the top's
 synthesized size (53,521 cells without buffers and ties against the size
 bar of 48,000) and the blended-fill goal, which the choice of one blend
-unit per partition leaves at four pixels per clock, and the record of the
-top's figures. The total cell count is 1.6 times the specification's
+unit per partition leaves at four pixels per clock. The total cell count is 1.6 times the specification's
 figure.
 
 The function figures come from the sign-off function checks on the RTL of
