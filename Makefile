@@ -87,7 +87,7 @@ signoff:
 # Runs of the top-level bench beyond the sign-off command's twelve: they
 # pass, and catch no mutant that the twelve miss (see doc/verification.rst).
 BENCH_DIR := build/bench
-BENCH_EXTRA := blend_hazard intake_drop
+BENCH_EXTRA := blend_hazard intake_drop write_out_rate
 bench-extra:
 	mkdir -p $(BENCH_DIR)
 	verilator --binary -j 4 -Wno-fatal --timing --timescale 1ns/1ps --top-module rop_tb \

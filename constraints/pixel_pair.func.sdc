@@ -1,5 +1,5 @@
 # CLOCK
-create_clock -name clk -period 938 [get_ports clk]
+create_clock -name clk -period 937.5 [get_ports clk]
 set_clock_uncertainty -setup 28 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 

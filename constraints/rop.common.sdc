@@ -18,8 +18,8 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_256x32]
 # held stable until the synchronized level that qualifies them arrives two
 # clocks later. Each crossing therefore needs only its delay bounded, to one
 # core period, and a hold check between unrelated clocks means nothing.
-set_max_delay 938 -from [get_clocks reg_clk] -to [get_clocks clk] -ignore_clock_latency
-set_max_delay 938 -from [get_clocks clk] -to [get_clocks reg_clk] -ignore_clock_latency
+set_max_delay 937.5 -from [get_clocks reg_clk] -to [get_clocks clk] -ignore_clock_latency
+set_max_delay 937.5 -from [get_clocks clk] -to [get_clocks reg_clk] -ignore_clock_latency
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 

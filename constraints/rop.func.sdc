@@ -1,5 +1,5 @@
 # CLOCKS
-create_clock -name clk -period 938 [get_ports clk]
+create_clock -name clk -period 937.5 [get_ports clk]
 create_clock -name reg_clk -period 5000 [get_ports reg_clk]
 set_clock_uncertainty -setup 28 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -36,7 +36,7 @@ budget_outputs $register 2250 [get_ports {cfg_ack cfg_rdata[*]}]
 # Both resets are asserted asynchronously at the reset synchronizers and
 # released in their own domain, so the assertion needs only a bound of one
 # period of its domain, and hold against the pin means nothing.
-set_max_delay 938 -from [get_ports rst_n] -ignore_clock_latency
+set_max_delay 937.5 -from [get_ports rst_n] -ignore_clock_latency
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay 5000 -from [get_ports reg_rst_n] -ignore_clock_latency
 set_false_path -hold -from [get_ports reg_rst_n]

@@ -33,8 +33,8 @@ verification note lists it as a miss.
    * - R3
      - high
      - The resolve read was destructive. When ``resolve_ready`` fell, the beats in flight were lost.
-     - Non-destructive reads. On a stall the read address rewinds to the oldest beat not sent. The buffer is released after its last beat.
-     - ``+test=backpressure``: ``resolve_ready`` low at random points and for long stretches
+     - Non-destructive reads into an eight-entry output queue, with a read issued only while the queue has an entry for its beat, so a stall drops nothing and every clock that ready allows carries a beat. The buffer is released after its last beat.
+     - ``+test=backpressure``: ``resolve_ready`` low at random points and for long stretches; ``+test=write_out_rate``: clocks per tile with ``resolve_ready`` low one clock in four, one in two and in a random tenth
    * - R4
      - medium
      - The write-out of P0 and P1 passed one more register than that of P2 and P3, so a beat mixed two addresses.

@@ -20,7 +20,7 @@ Clocks, resets and test
    * - ``clk``
      - in
      - 1
-     - Core clock, 0.938 ns (1.066 GHz). Every port except the register port is timed on it.
+     - Core clock, 937.5 ps (one eighth of the 8533.33 MT/s LPDDR5X-8533 data rate). Every port except the register port is timed on it.
    * - ``rst_n``
      - in
      - 1
@@ -28,7 +28,7 @@ Clocks, resets and test
    * - ``reg_clk``
      - in
      - 1
-     - Register port clock, 5.0 ns (200 MHz), asynchronous to ``clk``.
+     - Register port clock, 5.0 ns (200 MHz), asynchronous to ``clk``. It may stop between accesses (``cfg_req`` and ``cfg_ack`` low) and during a register domain reset. The core domain does not depend on it.
    * - ``reg_rst_n``
      - in
      - 1
@@ -102,6 +102,7 @@ has ``setup_start`` high and its type in ``setup_data[3:0]``. The intake drops
 beats in these cases: every beat after a core reset until the next beat with
 ``setup_start`` high, every beat of a packet with an unknown type, beats of a
 packet beyond its length, and a packet that a new ``setup_start`` cuts short.
+Bits outside the fields of a packet are ignored.
 
 .. list-table:: Packet types
    :header-rows: 1
@@ -209,7 +210,7 @@ State packet
      - clamp V
      - 0 repeat, 1 clamp to edge
 
-Other bits are ignored. After a core reset the state is all zeros: depth
+After a core reset the state is all zeros: depth
 function NEVER, no write, no blend, no texture. The first state packet therefore
 comes before the first triangle.
 
@@ -313,7 +314,8 @@ A triangle packet draws one trapezoid: rows ``y_first`` to ``y_last`` of the
 tile, each from its left to its right edge. Setup splits every triangle at its
 middle vertex into two packets. Coordinates are relative to the tile's upper
 left pixel. Each attribute is given at column 0 of row ``y_first``, with its
-step per column (``dx``) and per row (``dy``).
+step per column (``dx``) and per row (``dy``). A triangle with ``y_last`` below
+``y_first`` draws nothing.
 
 .. list-table::
    :header-rows: 1
@@ -413,7 +415,8 @@ pixel position.
    the fraction is the coordinate's eight fraction bits. In clamp mode a
    negative coordinate gives texel 0 with fraction 0, a coordinate at or beyond
    the last texel gives the last texel with fraction 0, and other coordinates
-   are as in repeat mode. With ``lerp(a, b, f) = (a * (256 - f) + b * f + 128) >> 8``
+   are as in repeat mode. At a clamped edge the neighbour along that axis lies
+   in the edge texel's line, so no other line is requested for it. With ``lerp(a, b, f) = (a * (256 - f) + b * f + 128) >> 8``
    per eight-bit channel, the sample is
    ``lerp(lerp(t00, t10, fu), lerp(t01, t11, fu), fv)``, where ``t10`` is the
    neighbour in U and ``t01`` the neighbour in V.
@@ -445,8 +448,8 @@ offset ``((v & 3) * 4 + (u & 3)) * 4``. A texel is RGBA8 in the color format
 above.
 
 The cache holds 128 lines and keeps no dirty state. Texture memory may change
-only between a state packet with texture invalidate set and the spans before
-it: after such a packet, no later span sees a line cached before it.
+only while STATUS reads idle, and the first textured span after a change must
+follow a state packet with texture invalidate set.
 
 Texture fill and miss
 ---------------------
@@ -597,7 +600,7 @@ them until ``cfg_ack`` is high. It then drops ``cfg_req``, and the block drops
      - STATUS
      - RO
      -
-     - [0] idle, [1] write-out active, [2] texture unit busy, [3] fill drain window after reset
+     - [0] idle, [1] write-out active: a tile that every processor has finished waits for or is in write-out, [2] texture unit busy, [3] fill drain window after reset
    * - 0x00C
      - TILES_DONE
      - RO, write clears
@@ -624,6 +627,9 @@ them until ``cfg_ack`` is high. It then drops ``cfg_req``, and the block drops
      - 0
      - No effect
 
+The reset values are taken at a core reset. A register domain reset changes no
+register.
+
 Other addresses read as 0 and ignore writes. Counters wrap at 32 bits. No
 register changes on a read. Idle means that no packet, span, pixel, texel
 request or write-out is in the block.
@@ -637,7 +643,7 @@ Where requests meet
    * - Case
      - Outcome
    * - Two pixels of one position in flight
-     - The later one sees every effect of the earlier, in submission order, with no stall except a blended pixel directly behind a pixel of its position (up to two clocks).
+     - The later one sees every effect of the earlier, in submission order. A blended pixel enters the depth/stencil loop no sooner than three clocks after the pixel of its position ahead of it in its processor, so it waits up to two clocks when it is one or two pixels behind that pixel. A shared position causes no other stall.
    * - Read and write of one tile word on one edge
      - The read returns the old word inside the memory. The pixel pipeline forwards the new word, so no pixel sees the old one.
    * - Texture fill into a line while pixels read the cache
@@ -649,10 +655,10 @@ Where requests meet
    * - Core reset during a register access
      - The port does not acknowledge while the core is in reset. A request still high after the reset is performed again, so a write may be done twice and a read changes nothing.
    * - Register domain reset during an access
-     - ``cfg_ack`` falls and stays low during the reset. The core completes any access it had started and waits for a new request.
+     - ``cfg_ack`` is low from the first ``reg_clk`` edge after ``reg_rst_n`` falls. The core completes any access it had started and waits for a new request.
    * - Core reset during any transfer
      - Every packet, span, pixel, texel request and tile in the block is lost. ``setup_ready`` and ``tex_fill_ready`` are low during the reset, ``resolve_valid`` and ``tex_miss_valid`` are low. The first beat after the reset is taken only if it has ``setup_start``. Fills in flight are dropped in the drain window.
    * - Write-out stalled by ``resolve_ready``
-     - No beat is lost, repeated or reordered.
+     - No beat is lost, repeated or reordered. While a finished tile has beats left, every clock whose ``resolve_ready`` two clocks before was high carries one, so a stream of tiles takes 128 such clocks per tile (about 171 clocks with ``resolve_ready`` high three clocks in four).
    * - Two textures in one tile, or one texture rewritten between passes
      - Tags hold memory addresses, so textures never alias. A rewritten texture needs the invalidate bit.

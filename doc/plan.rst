@@ -4,8 +4,10 @@ Browallia-ROP design plan
 Browallia-ROP is one of the four pixel backends of a phone GPU. It takes setup
 packets for one 32x32 tile at a time, walks each triangle into spans, shades
 and tests every pixel in eight pixel processors, keeps the tile in on-chip SRAM
-and writes the finished tile out while the next one renders. It runs at
-1.066 GHz (0.938 ns) on ASAP7 at the slow corner. What is seen at the ports is
+and writes the finished tile out while the next one renders. It runs at the GPU
+memory fabric's clock, one eighth of the LPDDR5X-8533 data rate: 8533.33 MT/s
+divided by 8 is 1066.67 MHz, a period of 937.5 ps, met on ASAP7 at the slow
+corner. What is seen at the ports is
 specified in the interface note; this note covers how the block is built.
 
 Levels and units
@@ -43,7 +45,7 @@ the top.
    * - resolve controller
      - ``resolve_controller``
      - rop
-     - write-out sequencing, rewind, merge, buffer release
+     - write-out sequencing, merge, output queue, buffer release
    * - register block
      - ``register_block``
      - rop
@@ -224,7 +226,7 @@ corridor.
    * - ``texel_valid``, ``texel_proc``, ``texel_data``
      - in
      - 1, 3, 32
-     - texel return, for processor ``texel_proc`` (0 to 7)
+     - texel return, for processor ``texel_proc`` (0 to 7); a partition takes only texels for its processors 2p and 2p+1
    * - ``texel_credit``
      - out
      - 2
@@ -240,7 +242,7 @@ corridor.
    * - ``resolve_data``
      - out
      - 64
-     - colors of processors 2p and 2p+1, three clocks after the command's port register
+     - colors of processors 2p and 2p+1, three clocks after the command's port register: processor 2p in [31:0], 2p+1 in [63:32]
    * - ``config_count_enable``
      - in
      - 1
@@ -256,7 +258,7 @@ corridor.
    * - ``status_state_busy``
      - out
      - 4
-     - state entries in use
+     - state entries in use; an entry shows busy from the second clock after a span of it is at the port
    * - ``status_idle``
      - out
      - 1
@@ -332,15 +334,21 @@ tile end leaves I, and the processor pulses ``status_tile_done`` at the edge
 after the SRAM takes the flagged pixel's write.
 
 The resolve controller starts a tile when all eight processors have finished it.
-It issues read commands for addresses 0 to 127, one per clock. Commands and data
-pass the same number of registers for all four partitions, so a beat always
-holds one address. Reads change nothing. The controller sends a beat only when
-the registered ``resolve_ready`` from two clocks before allows it. The output
-register doubles as the one-beat skid: a beat that meets a low ready stays there
-with ``resolve_valid`` low, every beat in flight behind it is dropped, and the
-read address rewinds to the beat after it. Reads of the next tile may start behind the last read of the
-current one, so a stream of tiles is written out at 128 beats each. When a
-tile's last beat is sent, the controller pulses ``resolve_release``.
+It issues read commands for addresses 0 to 127 in order, at most one per clock.
+Commands and data pass the same number of registers for all four partitions, so
+a beat always holds one address. Reads change nothing. A beat enters an output
+queue of eight entries seven clocks after its command, and a command is issued
+only while the beats already read leave an entry free for it. The controller
+sends the oldest queued beat in every clock that the registered
+``resolve_ready`` from two clocks before allows, so a low ready holds the reads
+back and drops nothing. From a command to the first clock in which its beat can
+leave takes eight clocks, which the eight entries cover, so every clock that
+ready allows carries a beat while a finished tile has beats left. Reads of the
+next tile may start behind the last read of the current one, so a stream of
+tiles is written out at 128 beats each with ready always high. The queue has one
+64-bit lane per partition, each with its pin registers by that partition's
+pins. When a tile's last beat is sent, the controller pulses
+``resolve_release``.
 
 Texture unit
 ------------
@@ -450,7 +458,7 @@ Clocks, resets and modes
      - Notes
    * - clk
      - ``clk``
-     - 0.938 ns
+     - 937.5 ps
      - core domain, both levels; setup uncertainty 28 ps, hold 8 ps
    * - reg_clk
      - ``reg_clk``

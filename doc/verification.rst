@@ -84,14 +84,15 @@ The bench is built and run from the repository root with::
    verilator --binary -j 4 -Wno-fatal --timing --timescale 1ns/1ps --top-module rop_tb \
      rtl/*.sv rtl/models/*.sv tests/models/asap7_cells.sv \
      tb/rop_packets.sv tb/rop_model.sv tb/rop_stimulus.sv tb/rop_tb.sv
-   obj_dir/Vrop_tb +test=texture +period_ns=0.938
+   obj_dir/Vrop_tb +test=texture +period_ns=0.9375
 
 Runs
 ----
 
-The sign-off runs are the following plusargs, each with ``+period_ns=0.938``
-added by the sign-off tool. The clocks and times are from the RTL with
-Verilator 5.046 (about 14,000 clocks per second).
+The sign-off runs are the following plusargs, each with ``+period_ns=0.9375``
+added by the sign-off tool. The clocks and times are from the RTL with the
+write-out queue, built with Verilator 5.046 and run one after another (about
+18,000 clocks per second).
 
 .. list-table::
    :header-rows: 1
@@ -103,40 +104,40 @@ Verilator 5.046 (about 14,000 clocks per second).
    * - ``+test=smoke``
      - plain, depth-tested and textured tiles, intake rules, ID, STATUS, counters
      - 2,874
-     - 0.3
+     - 0.2
    * - ``+test=workload``
      - the throughput figures below, streaming texture rate included (R7),
        setup intake rate, counters after sustained traffic
-     - 21,291
-     - 1.3
+     - 21,296
+     - 1.1
    * - ``+test=core_reset``
      - minimum ``rst_n`` pulses at a random time, mid-packet, mid write-out and
        with a miss outstanding (R5, R6); a packet start in the first clock of
        ``setup_ready``; the first tile after reset with a new clear word (R1);
        CONTROL and counters cleared; a register access across a core reset;
        STATUS[3] in the drain window
-     - 6,776
-     - 0.5
+     - 7,448
+     - 0.4
    * - ``+test=reset_fill``
      - core reset between a miss and its fill, fabric latency 20 and 100,
        then the same footprint in another texture, so a stale fill would show
        (R6)
      - 10,081
-     - 0.8
+     - 0.6
    * - ``+test=reg_reset``
      - register domain resets at three points of a write while tiles render;
        a request in the first ``reg_clk`` cycle after each release; SCRATCH,
        CONTROL and counters carried through
      - 7,282
-     - 0.6
+     - 0.4
    * - ``+test=registers``
      - ID at four byte offsets, CONTROL, SCRATCH, unmapped addresses, writes
        to read-only registers, counters with count enable on and off, each
        counter cleared alone, STATUS idle, write-out held and fill outstanding,
        STATUS with rendered tiles behind a held write-out and during a textured
        layer, STATUS idle against PIXELS_PASSED with one partition working alone
-     - 29,180
-     - 2.4
+     - 29,526
+     - 1.6
    * - ``+test=backpressure``
      - random idle clocks on every port, long stretches (R3), single clocks
        low, ``tex_miss_ready`` held 1,500 clocks, valid on alternate clocks
@@ -144,8 +145,8 @@ Verilator 5.046 (about 14,000 clocks per second).
        a held write-out, setup valid set by the phase of ``setup_ready`` with
        intake faults, every processor's texel queue filled behind a waiting
        tile begin
-     - 37,730
-     - 2.5
+     - 40,044
+     - 2.1
    * - ``+test=texture``
      - one-pixel textured columns with a miss per pixel (R2), two textures at
        one footprint and state changes inside a tile (R8), texture rewritten
@@ -153,16 +154,16 @@ Verilator 5.046 (about 14,000 clocks per second).
        every size, wrap and clamp mode, wrong-tag fill beats, every cache line
        with exact miss counts, the wait queue full behind slow misses, victims
        with queued pixels
-     - 27,517
-     - 1.8
+     - 27,682
+     - 1.4
    * - ``+test=pixel_ops``
      - first masked writes over stale words two tiles back, every depth
        function against every stencil function, every pair of blend factors,
        blended pixels on one spot back to back, each depth and stencil bit
        changed by a later masked write, words one address bit apart back to
        back, random render state
-     - 15,214
-     - 1.1
+     - 18,738
+     - 1.0
    * - ``+test=forwarding``
      - forwarding at each distance from one to six pixels, in every
        processor: a word written, then the same word or one exactly one
@@ -171,22 +172,21 @@ Verilator 5.046 (about 14,000 clocks per second).
        on the other, so any wrong forward changes the image and
        PIXELS_PASSED
      - 6,883
-     - 0.5
+     - 0.4
    * - ``+test=random +seed=1``
      - random tiles, render state and port timing, texture rewrites
-     - 22,687
-     - 1.6
+     - 26,509
+     - 1.4
    * - ``+test=random +seed=2``
      - as above with another seed
-     - 14,201
-     - 1.0
+     - 14,207
+     - 0.9
 
-All twelve runs pass on the RTL and take 12 to 15 seconds together, depending
-on the load of the machine. The review
+All twelve runs pass on the RTL and take about 11 seconds together. The review
 rows R11 and R12 are layout checks and have no bench run. R4 is covered by
 every run, because each beat is compared lane by lane.
 
-The sign-off tool takes twelve runs at most, so two more directed runs are
+The sign-off tool takes twelve runs at most, so three more directed runs are
 kept outside it and run by ``make bench-extra``, which CI calls:
 
 .. list-table::
@@ -205,7 +205,15 @@ kept outside it and run by ``make bench-extra``, which CI calls:
        with gaps, on alternate clocks and on every clock, then packets; stray
        beats, unknown types, extra beats and cut packets while the write-out is
        held
-     - 7,240
+     - 6,893
+   * - ``+test=write_out_rate``
+     - streams of empty tiles with ``resolve_ready`` always high (at most
+       128 x 1.02 clocks per tile), low one clock in four (128 / 0.75 x 1.02),
+       one in two (256 x 1.02) and in a random tenth of the clocks
+       (128 / 0.9 x 1.05), each also failing below 97% of the ready clocks
+       used; then drawn tiles under the first and under random low stretches,
+       so that a lost, repeated or reordered beat shows in the pixels
+     - 14,579
 
 The sign-off tool's coverage check, run on the RTL of commit 3997001 with the
 eleven runs of that time, gave 99.8% of lines and 99.2% of branches (the bars
@@ -371,9 +379,9 @@ Span latency
 reads the partition pins and the tile buffer ports by hierarchical name. It
 sends a lone span over a full row and measures, for each processor, the
 clocks from ``span_valid`` at the partition's pins to the first tile buffer
-read at the pixel's address. The bound is 13 clocks, one partition port
-register plus 12 (R9). The textured span reads lines that an earlier span left in
-the cache, with the texture unit idle.
+read at the pixel's address. The bound is 12 clocks, counted from the clock in
+which the span is on the partition's pins (R9). The textured span reads lines
+that an earlier span left in the cache, with the texture unit idle.
 
 .. list-table::
    :header-rows: 1
@@ -386,9 +394,10 @@ the cache, with the texture unit idle.
      - 7 7 7 7 8 9 10 11
 
 It prints ``LATENCY PASS`` and is run by ``make latency``, which CI calls. To
-see it fail, we built it once on a copy of the RTL with the span broadcast
-delay cut from nine registers to three: the textured span then took 16 and 17
-clocks on processors 6 and 7, and the bench printed ``LATENCY FAIL``.
+see it fail, we built it on a copy of the RTL with extra registers in the
+texel return ahead of its midpoint stage. With one register the textured span
+took 12 clocks on processor 7, which the bound allows, and with two it took 13
+and the bench printed ``LATENCY FAIL``.
 
 Readings of the interface note
 ------------------------------
@@ -396,13 +405,9 @@ Readings of the interface note
 Where the interface note leaves a case open, the bench takes the reading
 below and never sends the case it cannot judge.
 
-* A triangle with ``y_last`` below ``y_first`` is not sent.
 * Texture sizes outside 2 to 10 (log2) are not sent.
 * Clamp mode compares the integer part of the coordinate with 0 and with
   the last texel.
-* SCRATCH is not checked after a core reset, because the note gives its reset
-  value without saying which reset clears it. It must survive a register
-  domain reset.
 * A write cut by a register domain reset may or may not have happened, so
   SCRATCH may read the old or the new value.
 * Only STATUS bits [3:0] are checked.

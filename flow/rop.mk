@@ -8,7 +8,7 @@ SYNTH_PARAMETERS :=
 SYNTH_ARGS :=
 # The corridor copies and the reset tree's registers for each unit
 KEEP_REGISTERS := u_reset.* g_corridor*
-CLOCK_PERIOD := 938
+CLOCK_PERIOD := 937.5
 ABC_SCRIPT := $(FLOW_HOME)/scripts/abc_speed.script
 
 # FLOORPLAN

@@ -1,4 +1,4 @@
-// Tile write-out: read sequencing over the partitions, rewind on stalls and buffer release.
+// Tile write-out: read sequencing over the partitions, output queue and buffer release.
 module resolve_controller (
   input  logic         clk,
   input  logic         rst_n,
@@ -29,8 +29,9 @@ module resolve_controller (
 
   // A command in the source register at edge c meets the midpoint at c+1, the
   // partition port at c+2, the partition output at c+5 and the merge stage at
-  // c+6, so the pin register decides on it at c+7.
+  // c+6, and its beat enters the output queue at c+7.
   localparam int FLIGHT = 7;
+  localparam int DEPTH = 8;
 
   // TILE POSITIONS
   logic [15:0] position [8];
@@ -92,110 +93,111 @@ module resolve_controller (
     end
   end
 
-  // FLIGHT RECORD
-  // Entry 0 is the command register itself.
-  logic       flight_valid  [FLIGHT];
-  logic [6:0] flight_addr   [FLIGHT];
-  logic       flight_parity [FLIGHT];
-  logic       ready_q;
-  logic       held;                      // pin register keeps a beat not yet sent
-  logic       front_parity;              // parity of the oldest unreleased tile
-  logic [6:0] issue_addr;
-  logic       head_valid;
-  logic [6:0] head_addr;
-  logic       head_tile;
-  logic       send;
-  logic       hold;
-  logic       flush;
-  logic       issue;
+  // READ COMMANDS
+  // A beat is read only when the queue will have an entry for it, so a low
+  // ready stops the reads and drops nothing. The eight entries cover the loop
+  // from a read command to the first clock at which its beat can leave.
+  logic [FLIGHT-1:0] flight_valid;       // entry 0 is the command register
+  logic [3:0]        outstanding;        // beats read and not yet sent
+  logic [3:0]        queued;
+  logic [2:0]        write_index;
+  logic [2:0]        read_index;
+  logic [6:0]        issue_addr;
+  logic [6:0]        send_addr;
+  logic              front_parity;       // parity of the oldest unreleased tile
+  logic              ready_q;
+  logic              push;
+  logic              pop;
+  logic              issue;
 
-  assign head_valid = flight_valid[FLIGHT-1];
-  assign head_addr = flight_addr[FLIGHT-1];
-  assign head_tile = flight_parity[FLIGHT-1] ^ front_parity;
-
-  assign send = held ? ready_q : (head_valid & ready_q);
-  assign hold = ~held & head_valid & ~ready_q;
-  assign release_now = send & (held ? resolve_last : (head_addr == 7'd127));
-
-  // Beats behind one that could not be sent are dropped and read again
-  assign flush = head_valid & (held | ~ready_q);
-  assign issue = ~flush & ~(held & ~ready_q) & startable;
+  assign push = flight_valid[FLIGHT-1];
+  assign pop = ready_q & (queued != 4'd0);
+  assign issue = startable & ((outstanding != 4'(DEPTH)) | pop);
+  assign release_now = pop & (send_addr == 7'd127);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      for (int k = 0; k < FLIGHT; k++) begin
-        flight_valid[k] <= 1'b0;
-      end
-    end else begin
-      flight_valid[0] <= issue;
-      for (int k = 1; k < FLIGHT; k++) begin
-        flight_valid[k] <= flight_valid[k-1] & ~flush;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    flight_addr[0] <= issue_addr;
-    flight_parity[0] <= front_parity ^ issue_tile[0];
-    for (int k = 1; k < FLIGHT; k++) begin
-      flight_addr[k] <= flight_addr[k-1];
-      flight_parity[k] <= flight_parity[k-1];
-    end
-  end
-
-  assign cmd_valid = flight_valid[0];
-  assign cmd_addr = flight_addr[0];
-  assign cmd_parity = flight_parity[0];
-  assign merge_enable = flight_valid[FLIGHT-2];
-
-  // READ POINTER
-  logic [1:0] target_tile;
-  logic [6:0] target_addr;
-
-  always_comb begin
-    if (hold & (head_addr == 7'd127)) begin
-      target_tile = {1'b0, head_tile} + 2'd1;
-      target_addr = 7'd0;
-    end else if (hold) begin
-      target_tile = {1'b0, head_tile};
-      target_addr = head_addr + 7'd1;
-    end else begin
-      target_tile = {1'b0, head_tile};
-      target_addr = head_addr;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
+      flight_valid <= '0;
+      outstanding <= '0;
+      queued <= '0;
+      write_index <= '0;
+      read_index <= '0;
       issue_tile <= '0;
       issue_addr <= '0;
+      send_addr <= '0;
       front_parity <= 1'b0;
     end else begin
-      if (flush) begin
-        issue_tile <= target_tile - {1'b0, release_now};
-        issue_addr <= target_addr;
-      end else begin
-        issue_tile <= issue_tile + {1'b0, issue & (issue_addr == 7'd127)} - {1'b0, release_now};
-        issue_addr <= issue_addr + {6'd0, issue};
-      end
+      flight_valid <= {flight_valid[FLIGHT-2:0], issue};
+      outstanding <= outstanding + {3'd0, issue} - {3'd0, pop};
+      queued <= queued + {3'd0, push} - {3'd0, pop};
+      write_index <= write_index + {2'd0, push};
+      read_index <= read_index + {2'd0, pop};
+      issue_tile <= issue_tile + {1'b0, issue & (issue_addr == 7'd127)} - {1'b0, release_now};
+      issue_addr <= issue_addr + {6'd0, issue};
+      send_addr <= send_addr + {6'd0, pop};
       front_parity <= front_parity ^ release_now;
     end
   end
 
-  // PIN REGISTERS
-  // The data register doubles as the one-beat skid: a beat that meets a low
-  // ready is kept there with valid low and goes out at the next ready.
-  logic pin_clk;
+  always_ff @(posedge clk) begin
+    cmd_addr <= issue_addr;
+    cmd_parity <= front_parity ^ issue_tile[0];
+  end
 
-  clock_gate u_pin_gate (
+  assign cmd_valid = flight_valid[0];
+  assign merge_enable = flight_valid[FLIGHT-2];
+
+  // OUTPUT QUEUE
+  // One lane per partition, so that each lane's entries and pin registers
+  // sit by that partition's 64 pins.
+  for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+    logic [63:0] word [DEPTH];
+    logic        lane_pin_clk;
+    logic [63:0] lane_pin;
+
+    for (genvar k = 0; k < DEPTH; k++) begin : g_entry
+      logic        entry_clk;
+      logic [63:0] entry;
+
+      clock_gate u_gate (
+        .clk      (clk),
+        .enable   (push & (write_index == k[2:0])),
+        .scan_en  (scan_en),
+        .gated_clk(entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        entry <= merge_data[64*lane +: 64];
+      end
+
+      assign word[k] = entry;
+    end
+
+    clock_gate u_pin_gate (
+      .clk      (clk),
+      .enable   (pop),
+      .scan_en  (scan_en),
+      .gated_clk(lane_pin_clk)
+    );
+
+    always_ff @(posedge lane_pin_clk) begin
+      lane_pin <= word[read_index];
+    end
+
+    assign resolve_data[64*lane +: 64] = lane_pin;
+  end
+
+  // PIN REGISTERS
+  logic tile_pin_clk;
+
+  clock_gate u_tile_gate (
     .clk      (clk),
-    .enable   (~held & head_valid),
+    .enable   (pop),
     .scan_en  (scan_en),
-    .gated_clk(pin_clk)
+    .gated_clk(tile_pin_clk)
   );
 
-  always_ff @(posedge pin_clk) begin
-    resolve_data <= merge_data;
+  always_ff @(posedge tile_pin_clk) begin
     resolve_tile <= position[position_read[2:0]];
   end
 
@@ -204,8 +206,8 @@ module resolve_controller (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       resolve_last <= 1'b0;
-    end else if (~held & head_valid) begin
-      resolve_last <= (head_addr == 7'd127);
+    end else if (pop) begin
+      resolve_last <= (send_addr == 7'd127);
     end
   end
 
@@ -213,13 +215,11 @@ module resolve_controller (
     if (!rst_n) begin
       ready_q <= 1'b0;
       resolve_valid <= 1'b0;
-      held <= 1'b0;
       release_valid <= 1'b0;
       release_parity <= 1'b0;
     end else begin
       ready_q <= resolve_ready;
-      resolve_valid <= send;
-      held <= hold | (held & ~ready_q);
+      resolve_valid <= pop;
       release_valid <= release_now;
       release_parity <= front_parity;
     end
@@ -228,13 +228,7 @@ module resolve_controller (
   // STATUS
   logic in_flight;
 
-  always_comb begin
-    in_flight = held;
-    for (int k = 0; k < FLIGHT; k++) begin
-      in_flight = in_flight | flight_valid[k];
-    end
-  end
-
+  assign in_flight = (|flight_valid) | (queued != 4'd0);
   assign active = (&finished_any) | in_flight;
   assign idle = ~in_flight & ~(|finished_any) & (position_write == position_read) & ~release_valid;
 

@@ -6,7 +6,7 @@ module rop (
   input  logic         reg_rst_n,
   input  logic         scan_en,
   input  logic         test_mode,
-  // Chains 24 to 31 belong to the top and are connected by scan insertion
+  // Chains 24 to 38 take the top's core domain and 39 its register domain, connected by scan insertion
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [39:0]  scan_in,
   /* verilator lint_on UNUSEDSIGNAL */

@@ -29,7 +29,7 @@ top_layer = "M6"
 [[timing.clock]]
 name = "clk"
 modes = ["func"]
-period_ns = 0.938
+period_ns = 0.9375             # one eighth of 8533.33 MT/s (LPDDR5X-8533), the fabric clock
 uncertainty_ns = [0.008, 0.028]
 
 [[timing.clock]]
@@ -37,3 +37,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.028]
+
+# OUTLINE
+[[goal]]
+figure = "die_area_um2"
+max = 14114                    # 118.80 um square, sized for 54% utilization

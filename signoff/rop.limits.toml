@@ -1,6 +1,7 @@
 kind = "block"
 kit = "asap7"
-cells = 32000                  # twice the 16,000 planned for the top alone
+cells = 54000                  # the top as synthesized at RTL freeze; the texture unit's 128 flop tags,
+                               # wait queue and filter put it above the first estimate of 16,000
 
 # CORNERS
 [[corner]]
@@ -30,7 +31,7 @@ top_supply_layer = "M9"
 [[timing.clock]]
 name = "clk"
 modes = ["func"]
-period_ns = 0.938
+period_ns = 0.9375             # one eighth of 8533.33 MT/s (LPDDR5X-8533), the fabric clock
 uncertainty_ns = [0.008, 0.028]
 
 [[timing.clock]]
@@ -88,7 +89,7 @@ min = 8.0
 
 [[goal]]
 figure = "bench_blend_pixels_per_clock"
-min = 8.0                      # with two blend units in each partition
+min = 4.0                      # one blend unit in each partition, which the specification accepts
 
 [[goal]]
 figure = "bench_texture_pixels_per_clock"
@@ -97,3 +98,8 @@ min = 1.0
 [[goal]]
 figure = "bench_resolve_cycles_per_tile"
 max = 128
+
+# OUTLINE
+[[goal]]
+figure = "die_area_um2"
+max = 150381                   # L in a 524.448 x 286.74 um box, counted as its box

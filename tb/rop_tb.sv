@@ -12,7 +12,7 @@ module rop_tb;
   logic reg_rst_n;
 
   initial begin
-    clk_period = 0.938;
+    clk_period = 0.9375;
     void'($value$plusargs("period_ns=%f", clk_period));
     clk = 1'b0;
     forever #(clk_period / 2.0) clk = ~clk;
@@ -113,6 +113,9 @@ module rop_tb;
   int     resolve_drop_longest;
   int     resolve_low_left;
   bit     resolve_hold;          // test holds resolve_ready low
+  int     resolve_low_period;    // ready low in every clock with cycle mod period = period - 1
+  longint resolve_ready_clocks;  // clocks driven with resolve_ready high
+  longint resolve_last_ready [$];  // resolve_ready_clocks when each tile's last beat was seen
   longint tiles_resolved;
   longint tiles_done_count;      // since the last clear of TILES_DONE
   longint resolve_last_cycles [$];
@@ -227,6 +230,7 @@ module rop_tb;
       tiles_resolved++;
       tiles_done_count++;
       resolve_last_cycles.push_back(cycle);
+      resolve_last_ready.push_back(resolve_ready_clocks);
     end
   endfunction
 
@@ -471,7 +475,11 @@ module rop_tb;
       resolve_ready_history[1] = resolve_ready_history[0];
       resolve_ready_history[0] = next_ready(resolve_hold, resolve_drop_percent,
                                             resolve_drop_longest, resolve_low_left);
+      if (resolve_low_period > 0 && cycle % resolve_low_period == resolve_low_period - 1) begin
+        resolve_ready_history[0] = 1'b0;
+      end
       resolve_ready = resolve_ready_history[0];
+      resolve_ready_clocks += resolve_ready_history[0];
 
       if (tex_miss_valid === 1'b1) begin
         take_miss_request();
@@ -1000,6 +1008,66 @@ module rop_tb;
     $display("FIGURE resolve_cycles_per_tile %0.1f", resolve);
     $display("FIGURE setup_beats_per_clock %0.3f", intake);
     $display("FIGURE cycles %0d", cycle);
+  endtask
+
+  // WRITE-OUT RATE
+  // Every clock whose resolve_ready two clocks before was high can carry a
+  // beat, so a stream of tiles must use nearly all of them. The first two
+  // tiles fill the pipeline and are not counted.
+  task automatic write_out_stream(input int tiles, input int tile_y, input real bound, input string what);
+    int     first = resolve_last_cycles.size();
+    int     last = first + tiles - 1;
+    longint clocks;
+    longint ready_clocks;
+    real    per_tile;
+    real    used;
+    for (int t = 0; t < tiles; t++) begin
+      stimulus.empty_tile(t, tile_y);
+    end
+    wait_idle(20000, what);
+    clocks = resolve_last_cycles[last] - resolve_last_cycles[first + 2];
+    ready_clocks = resolve_last_ready[last] - resolve_last_ready[first + 2];
+    per_tile = real'(clocks) / real'(last - first - 2);
+    used = 128.0 * real'(last - first - 2) / real'(ready_clocks);
+    $display("FIGURE write_out %s: %0.1f clocks per tile, %0.3f of ready clocks used", what, per_tile, used);
+    if (per_tile > bound) begin
+      fail($sformatf("write-out %s: %0.1f clocks per tile, bound %0.1f", what, per_tile, bound));
+    end
+    if (used < 0.97) begin
+      fail($sformatf("write-out %s: %0.3f of ready clocks carried a beat", what, used));
+    end
+  endtask
+
+  task automatic test_write_out_rate();
+    longint tiles_before;
+    watchdog_cycles = 80000;
+    stimulus.send_state(plain_state());
+    tiles_before = tiles_resolved;
+
+    write_out_stream(10, 7, 128.0 * 1.02, "ready high");
+    resolve_low_period = 4;
+    write_out_stream(12, 8, 128.0 / 0.75 * 1.02, "ready three clocks in four");
+    resolve_low_period = 2;
+    write_out_stream(10, 9, 256.0 * 1.02, "ready every other clock");
+    resolve_low_period = 0;
+    resolve_drop_percent = 10;
+    resolve_drop_longest = 1;
+    write_out_stream(12, 10, 128.0 / 0.9 * 1.05, "random clocks low");
+
+    // Drawn tiles, so that a lost, repeated or reordered beat shows in its pixels
+    for (int pass = 0; pass < 2; pass++) begin
+      resolve_low_period   = (pass == 0) ? 4 : 0;
+      resolve_drop_percent = (pass == 0) ? 0 : 20;
+      resolve_drop_longest = 3;
+      for (int t = 0; t < 3; t++) begin
+        stimulus.random_tile(t, 11 + pass, 10, 50, 30);
+      end
+      wait_idle(30000, "drawn tiles");
+    end
+    resolve_low_period   = 0;
+    resolve_drop_percent = 0;
+
+    expect_tiles(tiles_before, 50, "write-out rate");
   endtask
 
   // CORE RESET
@@ -2619,6 +2687,8 @@ module rop_tb;
     resolve_drop_longest     = 1;
     resolve_low_left         = 0;
     resolve_hold             = 1'b0;
+    resolve_low_period       = 0;
+    resolve_ready_clocks     = 0;
     tiles_resolved           = 0;
     tiles_done_count         = 0;
     pixel_errors             = 0;
@@ -2698,6 +2768,7 @@ module rop_tb;
       "forwarding":    test_forwarding();
       "blend_hazard":  test_blend_hazard();
       "intake_drop":   test_intake_drop();
+      "write_out_rate": test_write_out_rate();
       default:         fail($sformatf("unknown test %s", test_name));
     endcase
 

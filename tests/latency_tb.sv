@@ -3,7 +3,7 @@ module latency_tb;
   import rop_packets_pkg::*;
   import rop_model_pkg::*;
 
-  localparam int BOUND = 13;  // partition port register plus 12 clocks
+  localparam int BOUND = 12;  // clocks from the span on the partition pins
 
   // CLOCKS
   real  clk_period;
@@ -13,7 +13,7 @@ module latency_tb;
   logic reg_rst_n;
 
   initial begin
-    clk_period = 0.938;
+    clk_period = 0.9375;
     void'($value$plusargs("period_ns=%f", clk_period));
     clk = 1'b0;
     forever #(clk_period / 2.0) clk = ~clk;

@@ -25,7 +25,7 @@ try {
   lap measured
 
   # The sign-off rule for ASAP7 port registers allows 5% of the period,
-  # 46.9 ps at 938 ps, the bound that its clocks check states.
+  # 46.9 ps at 937.5 ps, the bound that its clocks check states.
   set limit [setting PORT_SKEW_LIMIT [expr {0.05 * $period}]]
 
   # TRACING
