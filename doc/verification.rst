@@ -92,7 +92,8 @@ Runs
 The sign-off runs are the following plusargs, each with ``+period_ns=0.9375``
 added by the sign-off tool. The clocks and times are from the RTL with the
 write-out queue, built with Verilator 5.046 and run one after another (about
-18,000 clocks per second).
+15,000 clocks per second, with the bench's time precision of 10 fs, so that
+the clock has exactly its 937.5 ps period).
 
 .. list-table::
    :header-rows: 1
@@ -103,32 +104,32 @@ write-out queue, built with Verilator 5.046 and run one after another (about
      - Seconds
    * - ``+test=smoke``
      - plain, depth-tested and textured tiles, intake rules, ID, STATUS, counters
-     - 2,874
+     - 2,860
      - 0.2
    * - ``+test=workload``
      - the throughput figures below, streaming texture rate included (R7),
        setup intake rate, counters after sustained traffic
-     - 21,296
-     - 1.1
+     - 21,297
+     - 1.6
    * - ``+test=core_reset``
      - minimum ``rst_n`` pulses at a random time, mid-packet, mid write-out and
        with a miss outstanding (R5, R6); a packet start in the first clock of
        ``setup_ready``; the first tile after reset with a new clear word (R1);
        CONTROL and counters cleared; a register access across a core reset;
        STATUS[3] in the drain window
-     - 7,448
-     - 0.4
+     - 10,764
+     - 0.7
    * - ``+test=reset_fill``
      - core reset between a miss and its fill, fabric latency 20 and 100,
        then the same footprint in another texture, so a stale fill would show
        (R6)
      - 10,081
-     - 0.6
+     - 0.8
    * - ``+test=reg_reset``
      - register domain resets at three points of a write while tiles render;
        a request in the first ``reg_clk`` cycle after each release; SCRATCH,
        CONTROL and counters carried through
-     - 7,282
+     - 4,694
      - 0.4
    * - ``+test=registers``
      - ID at four byte offsets, CONTROL, SCRATCH, unmapped addresses, writes
@@ -136,8 +137,8 @@ write-out queue, built with Verilator 5.046 and run one after another (about
        counter cleared alone, STATUS idle, write-out held and fill outstanding,
        STATUS with rendered tiles behind a held write-out and during a textured
        layer, STATUS idle against PIXELS_PASSED with one partition working alone
-     - 29,526
-     - 1.6
+     - 27,564
+     - 1.9
    * - ``+test=backpressure``
      - random idle clocks on every port, long stretches (R3), single clocks
        low, ``tex_miss_ready`` held 1,500 clocks, valid on alternate clocks
@@ -154,16 +155,16 @@ write-out queue, built with Verilator 5.046 and run one after another (about
        every size, wrap and clamp mode, wrong-tag fill beats, every cache line
        with exact miss counts, the wait queue full behind slow misses, victims
        with queued pixels
-     - 27,682
-     - 1.4
+     - 27,681
+     - 1.6
    * - ``+test=pixel_ops``
      - first masked writes over stale words two tiles back, every depth
        function against every stencil function, every pair of blend factors,
        blended pixels on one spot back to back, each depth and stencil bit
        changed by a later masked write, words one address bit apart back to
        back, random render state
-     - 18,738
-     - 1.0
+     - 18,737
+     - 1.6
    * - ``+test=forwarding``
      - forwarding at each distance from one to six pixels, in every
        processor: a word written, then the same word or one exactly one
@@ -171,18 +172,18 @@ write-out queue, built with Verilator 5.046 and run one after another (about
        and both bit values, with depths that fail on the same word and pass
        on the other, so any wrong forward changes the image and
        PIXELS_PASSED
-     - 6,883
-     - 0.4
+     - 6,886
+     - 0.5
    * - ``+test=random +seed=1``
      - random tiles, render state and port timing, texture rewrites
-     - 26,509
-     - 1.4
+     - 26,513
+     - 1.8
    * - ``+test=random +seed=2``
      - as above with another seed
-     - 14,207
-     - 0.9
+     - 14,204
+     - 1.2
 
-All twelve runs pass on the RTL and take about 11 seconds together. The review
+All twelve runs pass on the RTL and take about 14 seconds together. The review
 rows R11 and R12 are layout checks and have no bench run. R4 is covered by
 every run, because each beat is compared lane by lane.
 
@@ -205,7 +206,7 @@ kept outside it and run by ``make bench-extra``, which CI calls:
        with gaps, on alternate clocks and on every clock, then packets; stray
        beats, unknown types, extra beats and cut packets while the write-out is
        held
-     - 6,893
+     - 7,286
    * - ``+test=write_out_rate``
      - streams of empty tiles with ``resolve_ready`` always high (at most
        128 x 1.02 clocks per tile), low one clock in four (128 / 0.75 x 1.02),
@@ -215,8 +216,8 @@ kept outside it and run by ``make bench-extra``, which CI calls:
        so that a lost, repeated or reordered beat shows in the pixels
      - 14,579
 
-The sign-off tool's coverage check, run on the RTL of commit 3997001 with the
-eleven runs of that time, gave 99.8% of lines and 99.2% of branches (the bars
+The sign-off tool's coverage check, run on the RTL of commit ac9647d with the
+twelve runs, gave 100% of lines and 99.4% of branches (the bars
 are 90%). It is part of CI from the RTL freeze on.
 
 To check that the bench fails when the model and the block disagree, we
@@ -285,9 +286,9 @@ Mutants
 -------
 
 We ran the sign-off mutant check ourselves with the twelve runs above. In the
-last run (RTL of e5ccf7b) it caught 29 of 30 mutants over all modules (85% needed) and 19 of 20
+last run (RTL of ac9647d) it caught 29 of 30 mutants over all modules (85% needed) and 19 of 20
 in control logic, with one more proved equivalent, so the check passes. The
-coverage check in the same run gave 99.8% of lines and 99.2% of branches. The
+coverage check in the same run gave 100% of lines and 99.4% of branches. The
 draw changes with the RTL.
 
 Five mutants that had survived an earlier draw are now caught:

@@ -1,4 +1,5 @@
 module rop_tb;
+  timeprecision 10fs;
 
   import rop_packets_pkg::*;
   import rop_model_pkg::*;

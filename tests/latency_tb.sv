@@ -1,4 +1,5 @@
 module latency_tb;
+  timeprecision 10fs;
 
   import rop_packets_pkg::*;
   import rop_model_pkg::*;
