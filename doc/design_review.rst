@@ -33,7 +33,7 @@ verification note lists it as a miss.
    * - R3
      - high
      - The resolve read was destructive. When ``resolve_ready`` fell, the beats in flight were lost.
-     - Non-destructive reads into an eight-entry output queue, with a read issued only while the queue has an entry for its beat, so a stall drops nothing and every clock that ready allows carries a beat. The buffer is released after its last beat.
+     - Non-destructive reads into a seven-entry output queue, with a read issued only while the queue has an entry for its beat, so a stall drops nothing and every clock that ready allows carries a beat. The buffer is released after its last beat.
      - ``+test=backpressure``: ``resolve_ready`` low at random points and for long stretches; ``+test=write_out_rate``: clocks per tile with ``resolve_ready`` low one clock in four, one in two and in a random tenth
    * - R4
      - medium

@@ -150,9 +150,16 @@ Pins
        ``resolve_last``, ``resolve_tile``
      - bottom, left of the texture banks
    * - ``resolve_data`` of P2 and P3 (bits 128 to 255)
-     - bottom, under each partition
+     - bottom, each group of 32 straight below the partition's pins of those bits
    * - ``cfg_*``, ``reg_clk``, ``reg_rst_n``, ``rst_n``, ``scan_*``, ``test_mode``
      - left, below P0
+
+A partition puts out its write-out colors in two groups of 32 at the two
+ends of its pin edge. The write-out queue's lanes for P2 and P3 (seven
+entries and a pin register for each bit) sit in the corridor under them, so
+the die pins of each group are placed straight below
+the partition's pins, and a beat's wires run up and down the corridor rather
+than along it, where the span bus to P3 takes most of the horizontal tracks.
 
 Clock tree
 ----------

@@ -45,7 +45,7 @@ the top.
    * - resolve controller
      - ``resolve_controller``
      - rop
-     - write-out sequencing, merge, output queue, buffer release
+     - write-out sequencing, output queue, buffer release
    * - register block
      - ``register_block``
      - rop
@@ -336,19 +336,22 @@ after the SRAM takes the flagged pixel's write.
 The resolve controller starts a tile when all eight processors have finished it.
 It issues read commands for addresses 0 to 127 in order, at most one per clock.
 Commands and data pass the same number of registers for all four partitions, so
-a beat always holds one address. Reads change nothing. A beat enters an output
-queue of eight entries seven clocks after its command, and a command is issued
-only while the beats already read leave an entry free for it. The controller
-sends the oldest queued beat in every clock that the registered
-``resolve_ready`` from two clocks before allows, so a low ready holds the reads
-back and drops nothing. From a command to the first clock in which its beat can
-leave takes eight clocks, which the eight entries cover, so every clock that
-ready allows carries a beat while a finished tile has beats left. Reads of the
-next tile may start behind the last read of the current one, so a stream of
-tiles is written out at 128 beats each with ready always high. The queue has one
-64-bit lane per partition, each with its pin registers by that partition's
-pins. When a tile's last beat is sent, the controller pulses
-``resolve_release``.
+a beat always holds one address. Reads change nothing. A beat goes from the
+partition's output register straight into an output queue of seven entries,
+six clocks after its command, and a command is issued only while the beats
+already read leave an entry free for it. The controller sends the oldest
+queued beat in every clock that the registered ``resolve_ready`` from two
+clocks before allows, so a low ready holds the reads back and drops nothing.
+From a command to the first clock in which its beat can leave takes seven
+clocks, which the seven entries cover, so every clock that ready allows
+carries a beat while a finished tile has beats left. Reads of the next tile
+may start behind the last read of the current one, so a stream of tiles is
+written out at 128 beats each with ready always high. The queue has one 64-bit
+lane per partition, each with its pin registers by the write-out pins of that
+partition. The queue entries are the only top register between a partition's
+output and its pin register, also for P0 and P1, whose colors cross the elbow
+on the way.
+When a tile's last beat is sent, the controller pulses ``resolve_release``.
 
 Texture unit
 ------------

@@ -104,12 +104,12 @@ the clock has exactly its 937.5 ps period).
      - Seconds
    * - ``+test=smoke``
      - plain, depth-tested and textured tiles, intake rules, ID, STATUS, counters
-     - 2,860
+     - 2,854
      - 0.2
    * - ``+test=workload``
      - the throughput figures below, streaming texture rate included (R7),
        setup intake rate, counters after sustained traffic
-     - 21,297
+     - 21,292
      - 1.6
    * - ``+test=core_reset``
      - minimum ``rst_n`` pulses at a random time, mid-packet, mid write-out and
@@ -117,28 +117,28 @@ the clock has exactly its 937.5 ps period).
        ``setup_ready``; the first tile after reset with a new clear word (R1);
        CONTROL and counters cleared; a register access across a core reset;
        STATUS[3] in the drain window
-     - 10,764
-     - 0.7
+     - 7,148
+     - 0.5
    * - ``+test=reset_fill``
      - core reset between a miss and its fill, fabric latency 20 and 100,
        then the same footprint in another texture, so a stale fill would show
        (R6)
-     - 10,081
-     - 0.8
+     - 10,076
+     - 0.6
    * - ``+test=reg_reset``
      - register domain resets at three points of a write while tiles render;
        a request in the first ``reg_clk`` cycle after each release; SCRATCH,
        CONTROL and counters carried through
      - 4,694
-     - 0.4
+     - 0.3
    * - ``+test=registers``
      - ID at four byte offsets, CONTROL, SCRATCH, unmapped addresses, writes
        to read-only registers, counters with count enable on and off, each
        counter cleared alone, STATUS idle, write-out held and fill outstanding,
        STATUS with rendered tiles behind a held write-out and during a textured
        layer, STATUS idle against PIXELS_PASSED with one partition working alone
-     - 27,564
-     - 1.9
+     - 28,417
+     - 1.7
    * - ``+test=backpressure``
      - random idle clocks on every port, long stretches (R3), single clocks
        low, ``tex_miss_ready`` held 1,500 clocks, valid on alternate clocks
@@ -146,7 +146,7 @@ the clock has exactly its 937.5 ps period).
        a held write-out, setup valid set by the phase of ``setup_ready`` with
        intake faults, every processor's texel queue filled behind a waiting
        tile begin
-     - 40,044
+     - 37,132
      - 2.1
    * - ``+test=texture``
      - one-pixel textured columns with a miss per pixel (R2), two textures at
@@ -155,16 +155,16 @@ the clock has exactly its 937.5 ps period).
        every size, wrap and clamp mode, wrong-tag fill beats, every cache line
        with exact miss counts, the wait queue full behind slow misses, victims
        with queued pixels
-     - 27,681
-     - 1.6
+     - 27,558
+     - 1.7
    * - ``+test=pixel_ops``
      - first masked writes over stale words two tiles back, every depth
        function against every stencil function, every pair of blend factors,
        blended pixels on one spot back to back, each depth and stencil bit
        changed by a later masked write, words one address bit apart back to
        back, random render state
-     - 18,737
-     - 1.6
+     - 21,372
+     - 1.3
    * - ``+test=forwarding``
      - forwarding at each distance from one to six pixels, in every
        processor: a word written, then the same word or one exactly one
@@ -172,18 +172,18 @@ the clock has exactly its 937.5 ps period).
        and both bit values, with depths that fail on the same word and pass
        on the other, so any wrong forward changes the image and
        PIXELS_PASSED
-     - 6,886
+     - 6,881
      - 0.5
    * - ``+test=random +seed=1``
      - random tiles, render state and port timing, texture rewrites
-     - 26,513
-     - 1.8
+     - 22,982
+     - 1.3
    * - ``+test=random +seed=2``
      - as above with another seed
      - 14,204
-     - 1.2
+     - 0.7
 
-All twelve runs pass on the RTL and take about 14 seconds together. The review
+All twelve runs pass on the RTL and take about 13 seconds together. The review
 rows R11 and R12 are layout checks and have no bench run. R4 is covered by
 every run, because each beat is compared lane by lane.
 
@@ -206,7 +206,7 @@ kept outside it and run by ``make bench-extra``, which CI calls:
        with gaps, on alternate clocks and on every clock, then packets; stray
        beats, unknown types, extra beats and cut packets while the write-out is
        held
-     - 7,286
+     - 7,110
    * - ``+test=write_out_rate``
      - streams of empty tiles with ``resolve_ready`` always high (at most
        128 x 1.02 clocks per tile), low one clock in four (128 / 0.75 x 1.02),
@@ -214,7 +214,7 @@ kept outside it and run by ``make bench-extra``, which CI calls:
        (128 / 0.9 x 1.05), each also failing below 97% of the ready clocks
        used; then drawn tiles under the first and under random low stretches,
        so that a lost, repeated or reordered beat shows in the pixels
-     - 14,579
+     - 12,731
 
 The sign-off tool's coverage check, run on the RTL of commit ac9647d with the
 twelve runs, gave 100% of lines and 99.4% of branches (the bars

@@ -31,6 +31,7 @@ SHIFT_SDC := constraints/pixel_pair.shift.sdc
 
 # PLACEMENT
 PLACE_DENSITY := 0.62
+PLACE_ARGS :=
 SCAN_CHAINS := clk:0,1,2,3,4,5
 SCAN_CHAIN_LENGTH := 1500
 # Inputs under case analysis in the functional constraints

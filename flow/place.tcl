@@ -4,7 +4,7 @@ load_design $level_dir/2_floorplan.odb
 read_constraints $::env(SDC)
 
 # GLOBAL PLACEMENT
-global_placement -timing_driven -density $::env(PLACE_DENSITY)
+global_placement -timing_driven -density $::env(PLACE_DENSITY) {*}$::env(PLACE_ARGS)
 
 # SCAN CHAINS
 foreach domain $::env(SCAN_CHAINS) {

@@ -53,7 +53,12 @@ SDC := constraints/rop.func.sdc
 SHIFT_SDC := constraints/rop.shift.sdc
 
 # PLACEMENT
+# The corridor under P2 carries the span bus to P3 and the write-out queue's
+# lanes of P2 and P3, and overflowed at global route with the cells placed
+# for timing alone (2,915 gcell overflows on T19's placement), so the placer
+# also spreads cells out of congested gcells.
 PLACE_DENSITY := 0.55
+PLACE_ARGS := -routability_driven
 SCAN_CHAINS := clk:24,25,26,27,28,29,30,31,32,33,34,35,36,37,38 reg_clk:39
 SCAN_CHAIN_LENGTH := 1500
 # Inputs under case analysis in the functional constraints. A scan input

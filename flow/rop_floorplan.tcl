@@ -55,6 +55,21 @@ proc size_of {inst} {
   list [ord::dbu_to_microns [$master getWidth]] [ord::dbu_to_microns [$master getHeight]]
 }
 
+# The stretch of a placed partition's pin edge that holds the given pins, in
+# order, widened by half their pitch at each end so that a row of as many die
+# pins lines up with them.
+proc partition_pin_span {inst pins} {
+  set centres {}
+  foreach pin $pins {
+    set box [[$inst findITerm $pin] getBBox]
+    lappend centres [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  }
+  set first [lindex $centres 0]
+  set last [lindex $centres end]
+  set half_pitch [expr {($last - $first) / (2.0 * ([llength $pins] - 1))}]
+  list [expr {$first - $half_pitch}] [expr {$last + $half_pitch}]
+}
+
 # PARTITIONS
 # P0 and P1 fill the upper-left quarter against its top and left edges,
 # P2 and P3 the lower-right quarter against the notch and the right edge.
@@ -114,10 +129,17 @@ place_pin_row [concat tex_miss_valid tex_miss_ready [bus tex_miss_data 0 63] \
 
 place_pin_row [concat [bus resolve_data 0 127] resolve_valid resolve_ready resolve_last [bus resolve_tile 0 15]] \
   M5 bottom [list [expr {$die_left + 3}] $die_bottom] [list [expr {$texture_x - 1}] $die_bottom]
+# P2 and P3 put out their 64 bits in two groups of 32, at the left and right
+# ends of their pin edge. Each group's pins are placed straight below it, so
+# that the write-out queue's lanes need no wires along the corridor, whose
+# tracks the span bus to P3 takes.
 foreach index {2 3} {
-  set x [lindex [dict get $part_origins $index] 0]
-  place_pin_row [bus resolve_data [expr {64 * $index}] [expr {64 * $index + 63}]] M5 bottom \
-    [list [expr {$x + 1}] $die_bottom] [list [expr {$x + $part_width - 1}] $die_bottom]
+  set inst [dict get $partitions $index]
+  foreach {first last} {0 31 32 63} {
+    set span [partition_pin_span $inst [bus resolve_data $first $last]]
+    place_pin_row [bus resolve_data [expr {64 * $index + $first}] [expr {64 * $index + $last}]] M5 bottom \
+      [list [lindex $span 0] $die_bottom] [list [lindex $span 1] $die_bottom]
+  }
 }
 
 set left_pins [concat cfg_req cfg_ack cfg_write [bus cfg_addr 0 11] [bus cfg_wdata 0 31] [bus cfg_rdata 0 31] \

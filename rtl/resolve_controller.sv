@@ -14,8 +14,7 @@ module resolve_controller (
   output logic         release_valid,
   output logic         release_parity,
 
-  output logic         merge_enable,   // loads the stage behind the partition outputs
-  input  logic [255:0] merge_data,
+  input  logic [255:0] read_data,      // the partitions' outputs, lane p from partition p
 
   output logic         resolve_valid,
   input  logic         resolve_ready,
@@ -28,10 +27,10 @@ module resolve_controller (
 );
 
   // A command in the source register at edge c meets the midpoint at c+1, the
-  // partition port at c+2, the partition output at c+5 and the merge stage at
-  // c+6, and its beat enters the output queue at c+7.
-  localparam int FLIGHT = 7;
-  localparam int DEPTH = 8;
+  // partition port at c+2 and the partition output at c+5, and its beat
+  // enters the output queue at c+6.
+  localparam int FLIGHT = 6;
+  localparam int DEPTH = 7;
 
   // TILE POSITIONS
   logic [15:0] position [8];
@@ -95,11 +94,11 @@ module resolve_controller (
 
   // READ COMMANDS
   // A beat is read only when the queue will have an entry for it, so a low
-  // ready stops the reads and drops nothing. The eight entries cover the loop
+  // ready stops the reads and drops nothing. The seven entries cover the loop
   // from a read command to the first clock at which its beat can leave.
   logic [FLIGHT-1:0] flight_valid;       // entry 0 is the command register
-  logic [3:0]        outstanding;        // beats read and not yet sent
-  logic [3:0]        queued;
+  logic [2:0]        outstanding;        // beats read and not yet sent
+  logic [2:0]        queued;
   logic [2:0]        write_index;
   logic [2:0]        read_index;
   logic [6:0]        issue_addr;
@@ -111,8 +110,8 @@ module resolve_controller (
   logic              issue;
 
   assign push = flight_valid[FLIGHT-1];
-  assign pop = ready_q & (queued != 4'd0);
-  assign issue = startable & ((outstanding != 4'(DEPTH)) | pop);
+  assign pop = ready_q & (queued != 3'd0);
+  assign issue = startable & ((outstanding != 3'(DEPTH)) | pop);
   assign release_now = pop & (send_addr == 7'd127);
 
   always_ff @(posedge clk) begin
@@ -128,10 +127,14 @@ module resolve_controller (
       front_parity <= 1'b0;
     end else begin
       flight_valid <= {flight_valid[FLIGHT-2:0], issue};
-      outstanding <= outstanding + {3'd0, issue} - {3'd0, pop};
-      queued <= queued + {3'd0, push} - {3'd0, pop};
-      write_index <= write_index + {2'd0, push};
-      read_index <= read_index + {2'd0, pop};
+      outstanding <= outstanding + {2'd0, issue} - {2'd0, pop};
+      queued <= queued + {2'd0, push} - {2'd0, pop};
+      if (push) begin
+        write_index <= (write_index == 3'(DEPTH - 1)) ? 3'd0 : write_index + 3'd1;
+      end
+      if (pop) begin
+        read_index <= (read_index == 3'(DEPTH - 1)) ? 3'd0 : read_index + 3'd1;
+      end
       issue_tile <= issue_tile + {1'b0, issue & (issue_addr == 7'd127)} - {1'b0, release_now};
       issue_addr <= issue_addr + {6'd0, issue};
       send_addr <= send_addr + {6'd0, pop};
@@ -145,7 +148,6 @@ module resolve_controller (
   end
 
   assign cmd_valid = flight_valid[0];
-  assign merge_enable = flight_valid[FLIGHT-2];
 
   // OUTPUT QUEUE
   // One lane per partition, so that each lane's entries and pin registers
@@ -167,7 +169,7 @@ module resolve_controller (
       );
 
       always_ff @(posedge entry_clk) begin
-        entry <= merge_data[64*lane +: 64];
+        entry <= read_data[64*lane +: 64];
       end
 
       assign word[k] = entry;
@@ -228,7 +230,7 @@ module resolve_controller (
   // STATUS
   logic in_flight;
 
-  assign in_flight = (|flight_valid) | (queued != 4'd0);
+  assign in_flight = (|flight_valid) | (queued != 3'd0);
   assign active = (&finished_any) | in_flight;
   assign idle = ~in_flight & ~(|finished_any) & (position_write == position_read) & ~release_valid;
 

@@ -237,8 +237,7 @@ module rop (
   logic [6:0]   resolve_cmd_addr;
   logic         release_valid;
   logic         release_parity;
-  logic         merge_enable;
-  logic [255:0] merge_data;
+  logic [255:0] read_data;
   logic [7:0]   tile_done;
   logic         write_out_active;
   logic         resolve_idle;
@@ -255,8 +254,7 @@ module rop (
     .cmd_addr         (resolve_cmd_addr),
     .release_valid    (release_valid),
     .release_parity   (release_parity),
-    .merge_enable     (merge_enable),
-    .merge_data       (merge_data),
+    .read_data        (read_data),
     .resolve_valid    (resolve_valid),
     .resolve_ready    (resolve_ready),
     .resolve_last     (resolve_last),
@@ -500,34 +498,8 @@ module rop (
 
   assign scan_out[39:24] = 16'd0;
 
-  // WRITE-OUT MERGE
-  // P0 and P1 cross the elbow through this stage; P2 and P3 take one as well so
-  // that every beat holds one address from all four.
-  logic [1:0] merge_valid;
-
-  pipe_stage #(
-    .WIDTH(128)
-  ) u_merge_upper (
-    .clk      (clk),
-    .rst_n    (rst_corridor_n),
-    .scan_en  (scan_en),
-    .valid_in (merge_enable),
-    .data_in  ({part_resolve_data[1], part_resolve_data[0]}),
-    .valid_out(merge_valid[0]),
-    .data_out (merge_data[127:0])
-  );
-
-  pipe_stage #(
-    .WIDTH(128)
-  ) u_merge_lower (
-    .clk      (clk),
-    .rst_n    (rst_corridor_n),
-    .scan_en  (scan_en),
-    .valid_in (merge_enable),
-    .data_in  ({part_resolve_data[3], part_resolve_data[2]}),
-    .valid_out(merge_valid[1]),
-    .data_out (merge_data[255:128])
-  );
+  // WRITE-OUT DATA
+  assign read_data = {part_resolve_data[3], part_resolve_data[2], part_resolve_data[1], part_resolve_data[0]};
 
   // IDLE
   // A span or texel in a partition port register shows in status_idle only two
@@ -545,8 +517,7 @@ module rop (
                   & ~span_mid_valid[0] & ~span_mid_valid[1]
                   & ~texel_mid_valid[0] & ~texel_mid_valid[1]
                   & ~resolve_mid[0][8] & ~resolve_mid[1][8]
-                  & ~resolve_mid[0][10] & ~resolve_mid[1][10]
-                  & ~(|merge_valid);
+                  & ~resolve_mid[0][10] & ~resolve_mid[1][10];
 
   always_ff @(posedge clk) begin
     if (!rst_corridor_n) begin
