@@ -74,12 +74,12 @@ verification note lists it as a miss.
      - high
      - Four 3 mW SRAMs make a partition about 1.6 W/mm2 before logic. With one feed point per bump, the top alone dropped about 2.7%.
      - IR limit split 0.5% partition and 2.0% top. Sign-off feeds the grid along the M9 straps under each pad. The M8/M9 mesh takes the widest straps the layers allow (2 um) over the whole L, at 6.25 um, with M7 straps at the same pitch.
-     - sign-off IR check at both levels: partition 0.297% (run P16); top 4.54% on the earlier grid (run T13), not yet run on this grid, for which OpenROAD's solver estimated 1.29% on T13's power
+     - sign-off IR check at both levels, estimates from the SRAM power figures: partition 0.297% (run P18); top 1.29% on VDD and 1.62% on VSS at 220.3 mW on this grid (run T18, the last routed top, whose RTL predates the write-out queue)
    * - R12
      - medium
      - A partition sized from synthesis area ends at 55 to 62% after scan, the clock tree, repair and hold buffers on 576 SRAM inputs.
      - First outline of about 91 x 91 um from the routed area, derived again after the first clock-tree run.
-     - floorplan check of the placed partition (48%); the routed check is not run yet
+     - layout target check of the routed partition: 51.4% (run P18)
    * - R13
      - medium
      - A fill beat needs two writes into each single-port bank of the victim way, so beats on consecutive clocks overran the banks.

@@ -216,8 +216,8 @@ kept outside it and run by ``make bench-extra``, which CI calls:
        so that a lost, repeated or reordered beat shows in the pixels
      - 12,731
 
-The sign-off tool's coverage check, run on the RTL of commit ac9647d with the
-twelve runs, gave 100% of lines and 99.4% of branches (the bars
+The sign-off tool's coverage check, run on the RTL of commit 6f799bc with the
+twelve runs, gave 100% of lines and 99.2% of branches (the bars
 are 90%). It is part of CI from the RTL freeze on.
 
 To check that the bench fails when the model and the block disagree, we
@@ -286,9 +286,9 @@ Mutants
 -------
 
 We ran the sign-off mutant check ourselves with the twelve runs above. In the
-last run (RTL of ac9647d) it caught 29 of 30 mutants over all modules (85% needed) and 19 of 20
+last run (RTL of 6f799bc) it caught 29 of 30 mutants over all modules (85% needed) and 19 of 20
 in control logic, with one more proved equivalent, so the check passes. The
-coverage check in the same run gave 100% of lines and 99.4% of branches. The
+coverage check in the same run gave 100% of lines and 99.2% of branches. The
 draw changes with the RTL.
 
 Five mutants that had survived an earlier draw are now caught:

@@ -408,8 +408,96 @@ the final stage. Each figure is from the last stage that the run reached.
      - 0
      - 0 router (sign-off DRC 0)
      - 71,837
+   * - P18
+     - pixel_pair
+     - ac9647d, clock at 937.5 ps
+     - final views, sign-off PASS
+     - 30,347 synthesized
+     - 51.4%
+     - +6.9 extracted, +6.9 sign-off
+     - 0
+     - +4.6 extracted, +4.6 sign-off
+     - 0
+     - 0 router (sign-off DRC 0)
+     - 14,113
+   * - T19
+     - rop
+     - ac9647d (eight-entry write-out queue behind the merge stage), clock at 937.5 ps
+     - global route, stopped
+     - 62,712 synthesized
+     - 49%
+     - -27.1 at the tree
+     - -117.0 at the tree
+     -
+     - not cleared in 50 rounds (probe on the placement: 2,915)
+     -
+     -
+   * - T19b
+     - rop
+     - as T19, P2's and P3's write-out pins below their groups
+     - placement (probe only)
+     - 62,712 synthesized
+     - 48%
+     -
+     -
+     -
+     - probe 2,719
+     -
+     -
+   * - T19c
+     - rop
+     - as T19b, routability-driven placement
+     - global route, stopped
+     - 62,712 synthesized
+     - 49%
+     - -16.8 at the tree
+     - -38.8 at the tree
+     -
+     - not cleared in 50 rounds (probe: 1,054)
+     -
+     -
+   * - T20
+     - rop
+     - 6f799bc (seven-entry queue, no merge stage), as T19c
+     - global route, stopped
+     - 61,377 synthesized
+     - 49%
+     - -36.4 at the tree
+     - -245.2 at the tree
+     -
+     - not cleared in 50 rounds (probe: 1,544)
+     -
+     -
+   * - T21
+     - rop
+     - as T20, P2's write-out pins beside P2 and under the P2-P3 channel
+     - placement (probe only)
+     - 61,377 synthesized
+     - 48%
+     -
+     -
+     -
+     - probe 1,467
+     -
+     -
+   * - T22
+     - rop
+     - as T20, queue entries in odb regions over the free columns (not honoured)
+     - placement (probe only)
+     - 61,377 synthesized
+     - 48%
+     -
+     -
+     -
+     - not probed; entries stayed in the corridor
+     -
+     -
 
 Records: ``synthesis-blend-units.rst`` (cell counts and the number of blend
 units), ``placement-trial.rst`` (runs P1 to T4), ``first-full-pass.rst``
 (runs P3 to P6 and T5), ``top-clock-tree.rst`` (the top's clock
-structure, runs P7, T6 to T8), ``top-route.rst`` (runs P8, T9 and T9b) and ``top-closure.rst`` (runs T9c, T10, P9 to P17 and T11 to T18).
+structure, runs P7, T6 to T8), ``top-route.rst`` (runs P8, T9 and T9b),
+``top-closure.rst`` (runs T9c, T10, P9 to P17 and T11 to T18) and
+``write-out-queue.rst`` (runs P18 and T19 to T22; a probe is a global route
+of ten rounds with congestion allowed, on the placement, counting gcell
+overflows).

@@ -1,0 +1,133 @@
+Write-out queue and the 937.5 ps clock
+======================================
+
+The write-out rewound its read address after every clock with
+``resolve_ready`` low, so a ready pattern in step with the eight-clock read
+loop let one beat through per loop: 1,024 clocks per tile with ready low one
+clock in four (``+test=write_out_rate`` on the RTL before ac9647d). The
+resolve controller now keeps every beat it reads in an output queue and reads
+only into free entries. The core clock is also constrained at 937.5 ps at
+both levels, one eighth of 8533.33 MT/s, where it was 938 ps. Both changes
+need a new layout, so the partition was closed again from synthesis (P18) and
+the top rebuilt from synthesis (T19 to T21).
+
+Partition at 937.5 ps (P18)
+---------------------------
+
+``make -f flow/stages.mk LEVEL=pixel_pair THREADS=12 final abstract`` on
+ac9647d's constraints. The RTL of the partition did not change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - P17 (938 ps)
+     - P18 (937.5 ps)
+   * - global route, setup
+     - -10.33 ps
+     - -6.40 ps
+   * - detailed route
+     - 0 violations
+     - 0 violations in 21 minutes
+   * - ECO
+     - no swap
+     - no swap, no new wiring
+   * - extracted setup / hold
+     - +5.7 / +1.7 ps
+     - +6.9 / +4.6 ps
+
+The whole ``signoff run signoff/pixel_pair.toml -j 3`` ended::
+
+   SIGNOFF PASS pixel_pair: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with setup +6.86 ps at SS (``u_proc1.b_v`` to the blend unit's sum
+register), hold +4.6 ps at FF, port registers within 26.1 ps of the mean
+(limit 46.9 ps), clock slew 30.6 ps, IR drop 0.297% on VDD and VSS (an
+estimate, from the 3 mW SRAM figure), 40.79 mW and DRC 0. The die-area goal
+passes at 14,113 um2. The bench in that run was the one of ac9647d, whose
+clock rounded its half period to 469 ps, so the power check read a workload
+at 938 ps; the bench now has a time precision of 10 fs. The project's own
+checks on P18: SLVT 14.0% of 37,670 cells, utilization 51.4%, scan shift
+6 of 6 chains.
+
+After the top's placement script took a per-level argument list (empty for
+the partition), ``make`` redid the partition's synthesis and placement at 12
+threads. Both came out byte for byte as before, so the later stages were not
+redone, and the final database, GDS and abstract keep their sha256.
+
+Top with the queue (T19)
+------------------------
+
+The first queue had eight entries behind the old merge stage. Synthesis gave
+62,712 cells (T16: 56,829). The tree left setup at -27.1 ps. Global route
+then ran its 50 extra rounds without clearing the overflow and began to drop
+the clock wire rule net by net::
+
+   [INFO GRT-0101] Running extra iterations to remove overflow.
+   [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0_u_resolve.g_lane\[2\].g_entry\[0\].entry_clk
+
+It was stopped there. A probe on the placement (global route with ten rounds
+and congestion allowed) left 2,915 gcell overflows, all in the corridor under
+P2 (x 280 to 400 um, y 0 to 40 um), on M2 (1,318), M4 (1,229) and M6 (345).
+The nets in them are the queue lanes' entry and read nets, the span and texel
+buses from the lower corridor's midpoint on their way to P3, and P2's own
+pins. The corridor is 22.4 um high, and every wire to P3 passes under P2 in
+it, since the top has no horizontal layer over the partitions.
+
+.. list-table:: Global route probes, ten rounds, gcell overflows
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Overflow
+   * - T19
+     - queue of eight behind the merge stage, pins spread under each partition
+     - 2,915
+   * - T19b
+     - P2's and P3's die pins straight below their two groups of 32
+     - 2,719
+   * - T19c
+     - T19b with routability-driven global placement
+     - 1,054
+   * - T20
+     - T19c with the merge stage removed and seven entries (61,377 cells)
+     - 1,544, about 900 of them four buffer nets from the P2-P3 channel
+       routed over P2 within the ten rounds
+
+T19c and T20 were taken on to global route. T19c's tree left setup at
+-16.8 ps, and its global route again ran 50 rounds without clearing the
+overflow and started on the clock wire rules, so it was stopped.
+T20 is the present RTL (commit 6f799bc): the merge stage is gone and the
+queue has seven entries, with aligned pins and routability-driven
+placement. Its tree left setup at -36.4 ps (TNS -245.2 ps), and its global
+route ran the same way as T19c's and was stopped once it started on the
+clock wire rules.
+
+Two more floorplans were tried on T20's netlist and judged by the probe
+alone:
+
+* T21 put the die pins of P2's bits 0 to 31 beside P2 on the elbow side and
+  those of bits 32 to 63 under the channel between P2 and P3, so that the
+  lanes could stand in those free columns. The probe left 1,467 overflows,
+  now around x 280 to 300 um, where P2's left pins meet the incoming buses.
+* T22 kept the aligned pins and put the entries of the three groups next
+  to a free column into an odb region over that column. Global placement
+  read only its top-level region, and the entries stayed in the corridor
+  (median y 16.5 um), so the regions were taken out again.
+
+Neither is kept. What is left for the top:
+
+* The corridor under P2 holds about 300 wires on their way to P3 and the
+  lanes of P2 and P3, and its horizontal tracks (M2, M4 and M6 over 22.4 um)
+  do not take both at the present derates. The lane cells must leave the
+  corridor for the free columns beside P2 and between P2 and P3, which needs
+  a placement that the flow can hold them to (a fence that global placement
+  honours, or the entries placed there by the script before legalization),
+  or fewer wires along the corridor.
+* Nothing at the top has been routed, extracted or signed off on this RTL,
+  so none of the top's targets is measured for it.
+
+The sign-off function checks on 6f799bc's RTL (``signoff run
+signoff/rop.toml --only lock,design,bench,mutants,coverage``) and the
+project's benches (``make latency bench-extra``) pass; their figures are in
+the verification note.
