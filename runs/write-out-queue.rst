@@ -53,7 +53,10 @@ checks on P18: SLVT 14.0% of 37,670 cells, utilization 51.4%, scan shift
 After the top's placement script took a per-level argument list (empty for
 the partition), ``make`` redid the partition's synthesis and placement at 12
 threads. Both came out byte for byte as before, so the later stages were not
-redone, and the final database, GDS and abstract keep their sha256.
+redone, and the final database, GDS and abstract keep their sha256. A second
+whole run on the same database with 6f799bc's RTL and bench (P18d,
+``-j 8``) ended ``SIGNOFF PASS pixel_pair: 29 passed`` with the same
+figures and 40.85 mW on a workload that now runs at 937.5 ps.
 
 Top with the queue (T19)
 ------------------------
@@ -125,7 +128,10 @@ Neither is kept. What is left for the top:
   honours, or the entries placed there by the script before legalization),
   or fewer wires along the corridor.
 * Nothing at the top has been routed, extracted or signed off on this RTL,
-  so none of the top's targets is measured for it.
+  so none of the top's targets is measured for it. The floorplan check of
+  T20's placement passes (pins, halos, layers, 15 core chains of 1,124 to
+  1,125 flops and one of 80, 16,943 scan flops on a chain), and the early
+  sign-off run on its synthesized netlist passes its constraint checks.
 
 The sign-off function checks on 6f799bc's RTL (``signoff run
 signoff/rop.toml --only lock,design,bench,mutants,coverage``) and the

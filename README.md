@@ -11,7 +11,8 @@ an L-shaped top, `rop`, holding four copies of the hardened partition
 
 The design is **not signed off**. The partition `pixel_pair` gives SIGNOFF
 PASS at 937.5 ps in its own sign-off run (run P18, rebuilt by `make` from
-synthesis on the constraints of commit ac9647d). The top has not been routed
+synthesis on the constraints of commit ac9647d, and P18d, the same database
+judged again with the RTL and bench of 6f799bc). The top has not been routed
 since the write-out queue was added: its global route overflows in the
 corridor under P2, which carries the span and texel buses to P3 and the
 queue lanes of P2 and P3 (runs T19 to T22, see `runs/write-out-queue.rst`).
