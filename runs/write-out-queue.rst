@@ -118,7 +118,14 @@ alone:
   read only its top-level region, and the entries stayed in the corridor
   (median y 16.5 um), so the regions were taken out again.
 
-Neither is kept. What is left for the top:
+* On T20's placed database a probe script moved the 672 entry flops of
+  those three groups into the two columns, stacked from the corridor
+  upward (up to 63 um), legalized and ran the probe: 12,715 overflows, 5,613
+  of them in the channel between P2 and P3 at 20 to 40 um, where the entries
+  now met their read multiplexers, still in the corridor, through a column
+  10 um wide.
+
+None of these is kept. What is left for the top:
 
 * The corridor under P2 holds about 300 wires on their way to P3 and the
   lanes of P2 and P3, and its horizontal tracks (M2, M4 and M6 over 22.4 um)
