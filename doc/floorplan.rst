@@ -105,6 +105,12 @@ polygon, so the notch holds no row, cell or strap and needs no blockage. The
 core is the same L inset by 2.16 um, and the partitions stand flush with its
 edges.
 
+The 10 um channel between the two partitions of a pair keeps no rows. It has
+no horizontal track out to the rest of the top, since the partitions block
+M1 to M6. Repair buffers placed on a straight line over P2 were legalized
+into it in run T20, and global routing could only take their nets across the
+partition.
+
 .. list-table::
    :header-rows: 1
 
@@ -312,8 +318,12 @@ Every plain flop becomes the SDFH of the same drive and Vt after the
 floorplan. The chains are stitched after global placement, one clock domain
 at a time: the domain's flops are cut into vertical stripes of equal count,
 one chain per stripe, and each chain climbs the left half of its stripe and
-comes down the right half. A chain never ends on the first stage of a
-synchronizer.
+comes down the right half. At the top each half is taken in bands 5.4 um
+(20 rows) high, across and back. The last stripes lie in the corridor under
+P2 and P3, which is far wider than it is high, and a chain sorted by height
+alone crossed it at nearly every flop: 226 of the wires across the corridor
+at x = 330 um were scan hops on T23's placement, and 4 with the bands (T24).
+A chain never ends on the first stage of a synchronizer.
 
 .. list-table::
    :header-rows: 1

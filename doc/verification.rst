@@ -452,6 +452,6 @@ the clock gates and of the physical-only cells:
   a reset, it fails on every control output.
 
 The sign-off tool's own gate-level bench (its gatesim check) runs the twelve
-bench runs on the synthesized and final netlists. It has not run yet: on the
-first routed partition its build stopped for a missing SRAM model in the
-partition's configuration.
+bench runs on the synthesized and final netlists, each from three random
+register starts and from all ones. In the whole partition run P18 it passed
+24 of 24 items.

@@ -34,6 +34,7 @@ PLACE_DENSITY := 0.62
 PLACE_ARGS :=
 SCAN_CHAINS := clk:0,1,2,3,4,5
 SCAN_CHAIN_LENGTH := 1500
+SCAN_BAND := 0
 # Inputs under case analysis in the functional constraints
 TEST_INPUTS := scan_en test_mode
 

@@ -9,7 +9,7 @@ global_placement -timing_driven -density $::env(PLACE_DENSITY) {*}$::env(PLACE_A
 # SCAN CHAINS
 foreach domain $::env(SCAN_CHAINS) {
   lassign [split $domain :] clock chains
-  stitch_scan_chains $clock [split $chains ,] $::env(SCAN_CHAIN_LENGTH)
+  stitch_scan_chains $clock [split $chains ,] $::env(SCAN_CHAIN_LENGTH) $::env(SCAN_BAND)
 }
 
 # PORT BUFFERS

@@ -61,6 +61,8 @@ PLACE_DENSITY := 0.55
 PLACE_ARGS := -routability_driven
 SCAN_CHAINS := clk:24,25,26,27,28,29,30,31,32,33,34,35,36,37,38 reg_clk:39
 SCAN_CHAIN_LENGTH := 1500
+# Chains cross their stripe in bands of 20 rows, see scan.tcl
+SCAN_BAND := 5.4
 # Inputs under case analysis in the functional constraints. A scan input
 # without a buffer drove the wire to its chain's first flop from the pin (T13).
 TEST_INPUTS := scan_en test_mode scan_in[*]

@@ -91,6 +91,46 @@ dict for {index inst} $partitions {
   place_macro -macro_name [$inst getName] -location [dict get $part_origins $index] -orientation R0
 }
 
+# The channel between the two partitions of a pair has no horizontal track
+# to the rest of the top. Repair buffers on a straight line over a partition
+# were legalized into it (T20), and their nets could only cross the
+# partition, so the channels keep no rows.
+proc remove_rows {left bottom right top} {
+  set block [ord::get_db_block]
+  set left [ord::microns_to_dbu $left]
+  set right [ord::microns_to_dbu $right]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] < [ord::microns_to_dbu $bottom] || [$box yMax] > [ord::microns_to_dbu $top]} { continue }
+    if {[$box xMax] <= $left || [$box xMin] >= $right} { continue }
+    set name [$row getName]
+    set site [$row getSite]
+    set orient [$row getOrient]
+    set direction [$row getDirection]
+    set pitch [$row getSpacing]
+    set row_left [$box xMin]
+    set row_right [$box xMax]
+    set y [$box yMin]
+    odb::dbRow_destroy $row
+    if {$row_left < $left} {
+      odb::dbRow_create $block ${name}_west $site $row_left $y $orient $direction \
+        [expr {($left - $row_left) / $pitch}] $pitch
+    }
+    if {$row_right > $right} {
+      set east [expr {$row_left + (($right - $row_left + $pitch - 1) / $pitch) * $pitch}]
+      odb::dbRow_create $block ${name}_east $site $east $y $orient $direction \
+        [expr {($row_right - $east) / $pitch}] $pitch
+    }
+  }
+}
+
+foreach {left right} {0 1 2 3} {
+  lassign [dict get $part_origins $left] left_x bottom
+  set channel_left [expr {$left_x + $part_width}]
+  set channel_right [lindex [dict get $part_origins $right] 0]
+  remove_rows $channel_left $bottom $channel_right [expr {$bottom + $part_height}]
+}
+
 # TEXTURE BANKS
 # Bank = way * 4 + position. Each bank position is one pair along the
 # bottom edge, way 0 mirrored on the left and way 1 on the right, so that

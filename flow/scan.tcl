@@ -44,8 +44,11 @@ proc swap_scan_flops {} {
 # Flops of one clock are cut into vertical stripes of equal count, one
 # chain per stripe. Each chain climbs the left half of its stripe and comes
 # down the right half, so it starts and ends near the bottom edge where the
-# scan pins are.
-proc stitch_scan_chains {clock_name chain_numbers max_length} {
+# scan pins are. With a band height, each half is walked in horizontal bands
+# of that height, across and back. A stripe that ends in a corridor is much
+# wider than high there, and sorted by height alone its chain crossed the
+# corridor at nearly every flop (226 hops across one point under P2, T23).
+proc stitch_scan_chains {clock_name chain_numbers max_length {band 0}} {
   set block [ord::get_db_block]
   set flops {}
   foreach cell [all_registers -clock [get_clocks $clock_name] -cells] {
@@ -72,8 +75,15 @@ proc stitch_scan_chains {clock_name chain_numbers max_length} {
     set last [expr {($chain + 1) * $flop_count / $chain_count - 1}]
     set stripe [lrange $by_x $first $last]
     set half [expr {[llength $stripe] / 2}]
-    set up [lsort -integer -index 2 [lrange $stripe 0 [expr {$half - 1}]]]
-    set down [lsort -integer -decreasing -index 2 [lrange $stripe $half end]]
+    set up [lrange $stripe 0 [expr {$half - 1}]]
+    set down [lrange $stripe $half end]
+    if {$band > 0} {
+      set up [snake_order $up [ord::microns_to_dbu $band] increasing]
+      set down [snake_order $down [ord::microns_to_dbu $band] decreasing]
+    } else {
+      set up [lsort -integer -index 2 $up]
+      set down [lsort -integer -decreasing -index 2 $down]
+    }
     lappend chains [lmap entry [concat $up $down] {lindex $entry 0}]
   }
 
@@ -92,6 +102,22 @@ proc stitch_scan_chains {clock_name chain_numbers max_length} {
     puts "scan: chain $number on $clock_name, [llength $order] flops"
   }
   remove_dangling_ties $block
+}
+
+# Entries {inst x y} in bands of the given height, taken in the given
+# direction of height, each band across in the other direction to the last.
+proc snake_order {entries band direction} {
+  set bands [dict create]
+  foreach entry $entries {
+    dict lappend bands [expr {[lindex $entry 2] / $band}] $entry
+  }
+  set order {}
+  set across increasing
+  foreach key [lsort -integer -$direction [dict keys $bands]] {
+    lappend order {*}[lsort -integer -$across -index 1 [dict get $bands $key]]
+    set across [expr {$across eq "increasing" ? "decreasing" : "increasing"}]
+  }
+  return $order
 }
 
 # A chain must not end on the first stage of a synchronizer, whose output

@@ -88,7 +88,7 @@ $(LEVEL_DIR)/2_floorplan.odb: $(LEVEL_DIR)/2_floorplan.sha | $(LOGS)
 	$(call openroad,flow/floorplan.tcl,2_floorplan)
 
 # PLACEMENT
-PLACE_SETTINGS := PLACE_DENSITY PLACE_ARGS SCAN_CHAINS SCAN_CHAIN_LENGTH TEST_INPUTS SDC DONT_USE CORNERS MACRO_LIBS_SS
+PLACE_SETTINGS := PLACE_DENSITY PLACE_ARGS SCAN_CHAINS SCAN_CHAIN_LENGTH SCAN_BAND TEST_INPUTS SDC DONT_USE CORNERS MACRO_LIBS_SS
 PLACE_SCRIPTS := flow/place.tcl flow/load.tcl flow/scan.tcl flow/image.py
 $(LEVEL_DIR)/3_place.sha: $(LEVEL_DIR)/2_floorplan.odb FORCE
 	@$(call stamp,$(PLACE_SETTINGS),$(LEVEL_DIR)/2_floorplan.odb $(call block_libs,SS) $(PLACE_SCRIPTS) $(SDC_FILES))

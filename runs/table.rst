@@ -492,12 +492,24 @@ the final stage. Each figure is from the last stage that the run reached.
      - not probed; entries stayed in the corridor
      -
      -
+   * - T23
+     - rop
+     - as T20, no rows in the channels between partitions
+     - placement (probe only)
+     - 61,377 synthesized
+     - 48%
+     -
+     -
+     -
+     - probe 1,478 (25 after 30 rounds)
+     -
+     -
 
 Records: ``synthesis-blend-units.rst`` (cell counts and the number of blend
 units), ``placement-trial.rst`` (runs P1 to T4), ``first-full-pass.rst``
 (runs P3 to P6 and T5), ``top-clock-tree.rst`` (the top's clock
 structure, runs P7, T6 to T8), ``top-route.rst`` (runs P8, T9 and T9b),
 ``top-closure.rst`` (runs T9c, T10, P9 to P17 and T11 to T18) and
-``write-out-queue.rst`` (runs P18 and T19 to T22; a probe is a global route
+``write-out-queue.rst`` (runs P18 and T19 to T24; a probe is a global route
 of ten rounds with congestion allowed, on the placement, counting gcell
 overflows).

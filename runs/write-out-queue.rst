@@ -9,7 +9,7 @@ resolve controller now keeps every beat it reads in an output queue and reads
 only into free entries. The core clock is also constrained at 937.5 ps at
 both levels, one eighth of 8533.33 MT/s, where it was 938 ps. Both changes
 need a new layout, so the partition was closed again from synthesis (P18) and
-the top rebuilt from synthesis (T19 to T21).
+the top rebuilt from synthesis (T19 to T24).
 
 Partition at 937.5 ps (P18)
 ---------------------------
@@ -125,20 +125,61 @@ alone:
   now met their read multiplexers, still in the corridor, through a column
   10 um wide.
 
-None of these is kept. What is left for the top:
+None of these is kept.
 
-* The corridor under P2 holds about 300 wires on their way to P3 and the
-  lanes of P2 and P3, and its horizontal tracks (M2, M4 and M6 over 22.4 um)
-  do not take both at the present derates. The lane cells must leave the
-  corridor for the free columns beside P2 and between P2 and P3, which needs
-  a placement that the flow can hold them to (a fence that global placement
-  honours, or the entries placed there by the script before legalization),
-  or fewer wires along the corridor.
-* Nothing at the top has been routed, extracted or signed off on this RTL,
-  so none of the top's targets is measured for it. The floorplan check of
-  T20's placement passes (pins, halos, layers, 15 core chains of 1,124 to
-  1,125 flops and one of 80, 16,943 scan flops on a chain), and the early
-  sign-off run on its synthesized netlist passes its constraint checks.
+Channels and scan hops (T23, T24)
+---------------------------------
+
+The four buffer nets in T20's probe came from ``repair_design``, which put
+buffers on straight lines over P2, and from legalization, which moved them
+into the channel between P2 and P3. That channel has no horizontal track to
+the rest of the top, so global routing took each net across the partition,
+205 gcells of zero capacity. T23 takes the rows out of the channel between
+the partitions of each pair. Its probe still left 1,478 overflows, now all
+in the corridor under P2 (615 of them on three nets that were sent over P2
+for want of room there), and a probe of 30 rounds left 25.
+
+We then counted the nets whose pins lie on both sides of a vertical line
+under P2, on T23's placement (``scan`` is a net that ends on an SI pin):
+
+.. list-table:: Nets across the corridor under P2
+   :header-rows: 1
+
+   * - x (um)
+     - T23, all
+     - T23, scan
+     - T24, all
+     - T24, scan
+     - span bus
+   * - 280
+     - 510
+     - 157
+     - 369
+     - 16
+     - 203
+   * - 330
+     - 564
+     - 226
+     - 342
+     - 4
+     - 208
+   * - 390
+     - 388
+     - 42
+     - 360
+     - 15
+     - 208
+
+The queue's lanes put about a thousand flops into the corridor under P2 and
+P3, so the last core chain's stripe is the corridor, 250 um wide and 22 um
+high. The chain took each half of its stripe sorted by height, so
+consecutive flops lay anywhere along it, and two of every five wires across
+the corridor were scan hops. T18 had almost no flops there, which is why the
+old order never showed. T24 walks each half of a stripe in bands of 5.4 um
+(20 rows), across and back (``SCAN_BAND`` in the top's settings, none in
+the partition). Its probe left no overflow in ten rounds, and the floorplan
+check passes on its placement (15 core chains of 1,124 or 1,125 flops, 16,943
+scan flops on a chain).
 
 The sign-off function checks on 6f799bc's RTL (``signoff run
 signoff/rop.toml --only lock,design,bench,mutants,coverage``) and the
