@@ -338,12 +338,12 @@ A chain never ends on the first stage of a synchronizer.
      - 1,083
    * - rop
      - ``scan_in[38:24]``, clk
-     - 15,320 (1,021 or 1,022 a chain)
-     - 1,022
+     - 16,863 (1,124 or 1,125 a chain)
+     - 1,125
    * - rop
      - ``scan_in[39]``, reg_clk
      - 80
      - 80
 
-The top's core domain has 15 chains, so that its 15,320 flops stay under
-1,500 a chain with room for growth (run T3 in the run table).
+The top's core domain has 15 chains, so that its 16,863 flops stay under
+1,500 a chain with room for growth (run T24 in the run table).

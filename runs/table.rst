@@ -504,6 +504,18 @@ the final stage. Each figure is from the last stage that the run reached.
      - probe 1,478 (25 after 30 rounds)
      -
      -
+   * - T24
+     - rop
+     - as T23, scan chains in 5.4 um bands; ECO with 67 Vt swaps and no new wiring
+     - final views
+     - 61,377 synthesized
+     - 50%
+     - +2.7 sign-off (-7.5 extracted before the ECO); flat run -0.9
+     - 0
+     - +0.2 sign-off (func at SS)
+     - 0
+     - 0 router; sign-off DRC and routing checks 1 (M2 corner spacing)
+     - 72,891
 
 Records: ``synthesis-blend-units.rst`` (cell counts and the number of blend
 units), ``placement-trial.rst`` (runs P1 to T4), ``first-full-pass.rst``

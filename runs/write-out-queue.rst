@@ -174,12 +174,144 @@ The queue's lanes put about a thousand flops into the corridor under P2 and
 P3, so the last core chain's stripe is the corridor, 250 um wide and 22 um
 high. The chain took each half of its stripe sorted by height, so
 consecutive flops lay anywhere along it, and two of every five wires across
-the corridor were scan hops. T18 had almost no flops there, which is why the
-old order never showed. T24 walks each half of a stripe in bands of 5.4 um
+the corridor were scan hops. Before the queue the corridor held no lanes,
+and T18 routed with the old order. T24 walks each half of a stripe in bands of 5.4 um
 (20 rows), across and back (``SCAN_BAND`` in the top's settings, none in
 the partition). Its probe left no overflow in ten rounds, and the floorplan
 check passes on its placement (15 core chains of 1,124 or 1,125 flops, 16,943
 scan flops on a chain).
+
+Top to GDS (T24)
+----------------
+
+T24 is 6f799bc's netlist (61,377 cells, as T20) with both changes, built
+with ``make -f flow/stages.mk LEVEL=rop`` at 8 threads to placement, 10 for
+the tree and global route, and 14 for detailed route, ECO and final views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - T24
+   * - placement
+     - 69,902 um2, 48%, no setup miss on estimated wires
+   * - clock tree
+     - setup -2.3 ps after repair; hold repair 12,830 cells (-81.2 ps to
+       +5.0 ps)
+   * - global route
+     - overflow cleared in 9 rounds, and again after the clock and hold
+       rounds; partition pins within 11.1 ps of the registers' mean after
+       four clock rounds; setup -22.0 ps (TNS -277.0 ps), 72,891 um2, 50%
+   * - detailed route
+     - 18,197, 1,397, 576, 18, 1, 1 and 0 violations in 1 h 04 min,
+       654,465 um of wire, 0 open nets, 36.9 GB at the peak
+   * - ECO
+     - no new wiring; extracted setup -7.5 ps and hold -5.4 ps before;
+       67 Vt swaps (2 for setup, 15 clock cells for 64 late port registers,
+       42 for slew, 11 for hold)
+   * - final views
+     - 72,891 um2, 50%
+
+The global route's worst path at the tree's end was a 32-bit counter of the
+register block whose launch carried a hold buffer (143 ps). Setup repair at
+the ECO took it and the texture fill register path to +2.7 ps with the slow
+corner alone; the latest port register went from 56.5 ps to 26.3 ps after
+the mean, and the 40 slew misses to none.
+
+The ECO session's own figure after its swaps read setup -807.5 ps with both
+corners loaded::
+
+   ECO: 67 cells swapped, after, setup -807.5 ps, hold 0.2 ps
+
+A new session on the written database and the ECO's SPEF, with the same
+constraints, reads +2.66 ps and +0.20 ps. The figure therefore comes from
+the ECO session's own timing state after the swaps, one of which changed the
+master of a clock gate (the ICG of P3's lane pin registers). Its cause was
+not traced, and the flow prints it as it reads it.
+
+Sign-off and own checks on T24
+------------------------------
+
+The whole ``signoff run signoff/rop.toml -j 12 --record`` (build/so_t24,
+P18d's run for the levels check) took 78 minutes and ended::
+
+   SIGNOFF FAIL rop (not signed off): 27 passed; failed: routing, drc; not applicable: frozen, antenna, rebuilt, faults, record
+
+Both failures are one marker between the same two wires::
+
+   fail rules/Corner_Spacing/M2: 1 in .../routing/violations.txt: net11382 and net8089 at 71.271 99.423 um
+   fail rule/M2.S.6: 1 of 'Min. corner-to-corner spacing between two M2 : 20nm' at (71.27, 99.42) in rop; stock blocks have none
+
+The V2 via landings of net11382 (the scan enable of the texture tags) at
+(71.253, 99.441) and of net8089 at (71.289, 99.405) meet corner to corner.
+The detailed router's last iteration reported 0 violations, and nothing but
+filler cells changed near the marker after it. A reroute of the two nets
+alone on the ECO database (their wires removed, an incremental global route,
+then the detailed router) was stopped after 15 minutes: as in T17's trial,
+the router took up every net again and had done 10% of its first pass at
+28.9 GB. The marker is open (pending rows ``rop:routing`` and ``rop:drc``).
+
+Every other check passed. Figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - T24
+   * - setup, func, SS
+     - +2.66 ps (``u_texture.u_tags.skid_valid`` to ``g_read[6].tag_q[3]``)
+   * - hold
+     - +0.20 ps func at SS, +2.66 ps func at FF, +1.58 ps shift at FF
+   * - port registers (clk)
+     - 31.4 ps at SS, 39.4 ps at TT, 46.3 ps at FF of the mean (limit 46.9 ps),
+       0 of 819 over
+   * - clock slew
+     - 35.4 ps at TT (limit 60 ps)
+   * - slew
+     - 318.4 ps at SS (limit 320 ps), 0 pins over
+   * - IR drop (estimate)
+     - 1.29% on VDD, 1.50% on VSS (top share 2.0%)
+   * - power (estimate)
+     - 221.0 mW, workload at 937.5 ps, TT
+   * - size
+     - 57,705 top cells, buffers and ties aside (at most 81,000)
+   * - wire
+     - about 654,500 um
+
+The record check wrote the run's 20 figures to ``runs/signoff.csv``.
+
+The project's own checks on T24 with P18:
+
+* Layout targets pass: SLVT 6.5% of 85,111 cells, channels 9.936 um.
+* Scan shift passes through all 40 chains, and the four-state run passes
+  its 10 checks over 541 clocks.
+* Port skew against the flat mean passes at SS and FF (worst u_part1
+  +41.7 ps at SS).
+* Flat timing passes every item in both modes at SS and FF except one:
+  ``setup_func_SS worst -0.9 ps`` at ``u_texture.fill_data_pin[52]`` from
+  ``tex_fill_data[52]``. Sign-off's slack check times the same path at
+  +7.0 ps. The flat run takes the port budgets from the mean arrival of all
+  42,841 registers, the four partitions' 25,976 included, and so from a
+  register at 575.1 ps. Sign-off, which sees the partitions through their
+  timing views, takes its mean over the top's own registers and counts from
+  ``u_distributor.s2_start[62]`` at 567.1 ps. The ECO repairs setup against
+  the flow's reference, which is sign-off's, and left this path at +7.0 ps.
+  The row ``flat_timing`` in the pending list keeps it open.
+
+Stamps and threads. The detailed route and ECO stages take the thread count
+into their stamps, so a later ``make`` at another count starts the route
+again. Two such starts overwrote ``5_2_route.log`` (its figures above were
+read before) and were stopped before they wrote a database; the stamp was
+then written again at 14 threads.
+
+The partition's placement does not repeat exactly. Two runs at 8 threads
+from the same floorplan gave two databases that differ only in the
+orientation of one flop (``u_proc1.j_word[51]``, FN against N, set by
+``optimize_mirroring``), and three runs at 12 threads gave the second of
+them. The first has the sha256 recorded for P18's placement before these
+runs, and P18's tree repeated byte for byte from it at 12
+threads. The partition's final views, GDS and
+abstract are P18's and did not change.
 
 The sign-off function checks on 6f799bc's RTL (``signoff run
 signoff/rop.toml --only lock,design,bench,mutants,coverage``) and the

@@ -7,37 +7,37 @@ tiles in RGBA8 and D24S8 and is implemented on ASAP7 at 937.5 ps (1066.67 MHz) a
 an L-shaped top, `rop`, holding four copies of the hardened partition
 `pixel_pair` and 24 SRAMs in all.
 
-![rop, placed (run T20)](runs/rop_place.png)
+![rop, routed (run T24)](runs/rop_final.png)
 
 The design is **not signed off**. The partition `pixel_pair` gives SIGNOFF
 PASS at 937.5 ps in its own sign-off run (run P18, rebuilt by `make` from
 synthesis on the constraints of commit ac9647d, and P18d, the same database
-judged again with the RTL and bench of 6f799bc). The top has not been routed
-since the write-out queue was added: its global route overflows in the
-corridor under P2, which carries the span and texel buses to P3 and the
-queue lanes of P2 and P3 (runs T19 to T22, see `runs/write-out-queue.rst`).
-No top sign-off run has been made on the present RTL. The last routed top,
-T18, is of the RTL before the queue and was timed at 938 ps; its figures
-stay in `runs/top-closure.rst` and `runs/signoff.csv` but are not this
-design's. The partition's picture is `runs/pixel_pair_final.png`.
+judged again with the RTL and bench of 6f799bc). The top, run T24 on the RTL
+of 6f799bc and the flow of this commit, is routed and extracted. Its whole
+sign-off run gives `SIGNOFF FAIL rop: 27 passed; failed: routing, drc`, both
+on one M2 corner-to-corner spacing marker between two nets, and the
+project's flat timing run misses setup by 0.9 ps on one input path that
+sign-off's own slack check times at +7.0 ps (see `signoff/pending` and
+`runs/write-out-queue.rst`). Every other sign-off check and own check
+passes on T24. The partition's picture is `runs/pixel_pair_final.png`.
 
 ## Targets and results
 
 Figures are from the runs named in the last column (see `runs/table.rst`).
 They rest on the SRAMs' typical-only timing views, so every timing figure is
 an estimate. The partition's come from its routed and extracted database and
-its sign-off run, the top's from its routed and extracted database, the
-flow's reports and the project's own checks.
+its sign-off run, the top's from its routed and extracted database, its
+sign-off run and the project's own checks.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Clock at SS, 0.63 V, 100 C | 937.5 ps, WNS >= 0 | pixel_pair +6.9 ps (sign-off slack check, P18); rop not routed on this RTL | P18 |
-| Hold at FF | no violation | pixel_pair +4.6 ps (sign-off slack check, P18); rop not routed on this RTL | P18 |
-| SLVT share | at most 32% of cells | pixel_pair 14.0% of 37,670 cells (own check, P18); rop not routed on this RTL | P18 |
+| Clock at SS, 0.63 V, 100 C | 937.5 ps, WNS >= 0 | pixel_pair +6.9 ps (sign-off slack check, P18); rop +2.7 ps (sign-off slack check, T24), flat run across the hierarchy -0.9 ps (own check, T24) | P18, T24 |
+| Hold at FF | no violation | pixel_pair +4.6 ps (sign-off slack check, P18); rop +2.7 ps at FF, +0.2 ps at SS (sign-off slack check, T24) | P18, T24 |
+| SLVT share | at most 32% of cells | pixel_pair 14.0% of 37,670 cells (own check, P18); rop 6.5% of 85,111 cells (own check, T24) | P18, T24 |
 | Partition utilization | 54% | 51.4% routed (own check; 118.80 um square outline, core fixed at 116.64 um) | P18 |
-| Channels between partitions | at most 10 um | 9.936 um (own check on T18; the partitions' places have not changed since) | T18 |
-| Static IR drop | 2.5% (0.5% partition, 2.0% top) | pixel_pair 0.297% (sign-off ir check, P18; estimate: 3 mW SRAM figure); rop not routed on this RTL | P18 |
-| Port registers | within 5% of the period of the mean | pixel_pair 26.1 ps (sign-off clocks check, P18); rop not routed on this RTL | P18 |
+| Channels between partitions | at most 10 um | 9.936 um (own check, T24) | T24 |
+| Static IR drop | 2.5% (0.5% partition, 2.0% top) | pixel_pair 0.297% (sign-off ir check, P18); rop 1.29% on VDD, 1.50% on VSS (sign-off ir check, T24); both estimates (3 mW and 2 mW SRAM figures) | P18, T24 |
+| Port registers | within 5% of the period of the mean | pixel_pair 26.1 ps (sign-off clocks check, P18); rop 46.3 ps at FF, 31.4 ps at SS (sign-off clocks check, T24); across the boundary within 41.7 ps (own check, T24) | P18, T24 |
 | Cells | about 112,000 | 182,765 synthesized kit cells (4 x 30,347 + 61,377) | synthesis of P18 and T20 |
 | SRAMs | 24 | 24 (16 tile buffers, 8 texture banks) | synthesis of T20 |
 | Opaque fill | 8 pixels per clock | 8.000 | workload run |
@@ -52,11 +52,11 @@ flow's reports and the project's own checks.
 | Coverage | 90% of lines and branches | 100% lines, 99.2% branches | function check, in CI |
 | ECO | no banned cell, at most 6% changed | not started | |
 
-`signoff/pending` is empty. The top's size and the blended-fill goal pass
-under the limits as now locked (54,000 planned top cells, so at most 81,000,
-against 61,365 synthesized; blended fill at least four pixels per clock).
-What is open is the top's layout on the present RTL, which no sign-off run
-has judged yet. The total cell count is 1.6 times the specification's
+`signoff/pending` lists what is open: the M2 corner-spacing marker
+(`rop:routing`, `rop:drc`) and the flat setup miss (`flat_timing`). The
+top's size and the blended-fill goal pass under the limits as now locked
+(57,705 top cells against at most 81,000; blended fill at least four pixels
+per clock). The total cell count is 1.6 times the specification's
 figure.
 
 The function figures come from the sign-off function checks and the
@@ -118,6 +118,11 @@ GDS and a picture), each a target at either level (`pixel_pair-cts`,
 is not committed. Each stage writes a database and is redone only when the
 content of its inputs changes. The router runs at a fixed thread count
 (`THREADS`, 4 unless given), and a run repeats exactly only at the same count.
+The detailed route and ECO stages keep the count in their stamps, so they
+are redone when it changes. T24 ran at 8 threads to placement, 10 for the
+tree and global route and 14 from detailed route on, and P18 at 12 from the
+tree on. The partition's placement differs between runs in the orientation
+of one flop (see `runs/write-out-queue.rst`).
 
 ## Test
 
