@@ -175,8 +175,8 @@ P3, so the last core chain's stripe is the corridor, 250 um wide and 22 um
 high. The chain took each half of its stripe sorted by height, so
 consecutive flops lay anywhere along it, and two of every five wires across
 the corridor were scan hops. Before the queue the corridor held no lanes,
-and T18 routed with the old order. T24 walks each half of a stripe in bands of 5.4 um
-(20 rows), across and back (``SCAN_BAND`` in the top's settings, none in
+and T18 routed with the old order. T24 walks each half of a stripe in
+bands of 5.4 um (20 rows), across and back (``SCAN_BAND`` in the top's settings, none in
 the partition). Its probe left no overflow in ten rounds, and the floorplan
 check passes on its placement (15 core chains of 1,124 or 1,125 flops, 16,943
 scan flops on a chain).
@@ -194,7 +194,7 @@ the tree and global route, and 14 for detailed route, ECO and final views.
    * - Stage
      - T24
    * - placement
-     - 69,902 um2, 48%, no setup miss on estimated wires
+     - 69,902 um2, 48%, setup -0.55 ps on estimated wires
    * - clock tree
      - setup -2.3 ps after repair; hold repair 12,830 cells (-81.2 ps to
        +5.0 ps)
