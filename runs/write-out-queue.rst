@@ -247,9 +247,10 @@ The V2 via landings of net11382 (the scan enable of the texture tags) at
 The detailed router's last iteration reported 0 violations, and nothing but
 filler cells changed near the marker after it. A reroute of the two nets
 alone on the ECO database (their wires removed, an incremental global route,
-then the detailed router) was stopped after 15 minutes: as in T17's trial,
-the router took up every net again and had done 10% of its first pass at
-28.9 GB. The marker is open (pending rows ``rop:routing`` and ``rop:drc``).
+then the detailed router) took up every net again, as in T17's trial. At 14
+threads its first pass took 22 minutes and left 1,618 violations, and its
+second pass still had 1,610 at half way, so it was stopped. The marker is
+open (pending rows ``rop:routing`` and ``rop:drc``).
 
 Every other check passed. Figures:
 
