@@ -1,5 +1,5 @@
 LEVELS := pixel_pair rop
-STAGES := synth floorplan place cts grt route eco final check
+STAGES := synth floorplan place cts grt route eco metal final check
 level = $(MAKE) -f flow/stages.mk LEVEL=$(1) $(2)
 
 # Each level's stages build the same files, so the levels run one at a time.
@@ -16,6 +16,7 @@ cts: pixel_pair-cts rop-cts
 grt: pixel_pair-grt rop-grt
 route: pixel_pair-route rop-route
 eco: pixel_pair-eco rop-eco
+metal: pixel_pair-metal rop-metal
 final: pixel_pair-final rop-final
 check: pixel_pair-check rop-check
 abstract: pixel_pair-abstract
@@ -24,7 +25,7 @@ $(foreach stage,$(STAGES) abstract,pixel_pair-$(stage)) rop-synth:
 	+$(call level,$(firstword $(subst -, ,$@)),$(lastword $(subst -, ,$@)))
 
 # The top reads the partition's abstract, and its GDS takes the partition's.
-rop-floorplan rop-place rop-cts rop-grt rop-route rop-eco rop-check: pixel_pair-abstract
+rop-floorplan rop-place rop-cts rop-grt rop-route rop-eco rop-metal rop-check: pixel_pair-abstract
 	+$(call level,rop,$(lastword $(subst -, ,$@)))
 
 rop-final: pixel_pair-abstract pixel_pair-final

@@ -79,37 +79,43 @@ proc faster_master {master} {
 
 # PORT REGISTER CLOCKS
 # Sign-off holds the port registers to 5% of the period of the registers'
-# mean clock arrival. On T16 the 64 resolve data registers under the copy
-# of the resolve pin gate came out 59.7 ps late at SS, a buffer level deeper
-# than those under the gate itself. The clock cells from such registers up
-# to their clock gate, the gate included, go to a faster Vt one step at a
-# time, while the late registers' offsets fall and setup and hold keep
-# their slack.
+# mean clock arrival, at every corner. On T16 the 64 resolve data registers
+# under the copy of the resolve pin gate came out 59.7 ps late at SS, a
+# buffer level deeper than those under the gate itself. The clock cells from
+# such registers up to their clock gate, the gate included, go to a faster
+# Vt one step at a time, while the late registers' offsets fall and setup
+# and hold keep their slack. Lateness is judged at both corners, as
+# sign-off judges it.
 source flow/clock.tcl
 set skew_target [expr {0.04 * $::env(CLOCK_PERIOD)}]
 set port_registers [port_registers]
 
-proc late_offsets {registers corner target} {
+proc late_offsets {registers target} {
   set late {}
-  dict for {inst offset} [port_register_offsets $registers $corner] {
-    if {$offset > $target} {
-      dict set late $inst $offset
+  foreach corner $::env(CORNERS) {
+    dict for {inst offset} [port_register_offsets $registers $corner] {
+      if {$offset > $target} {
+        dict set late $inst [expr {[dict exists $late $inst] ? max($offset, [dict get $late $inst]) : $offset}]
+      }
     }
   }
   return $late
 }
 
-proc offset_range {registers corner} {
+# The latest offset and the sum of offsets over the registers and corners.
+proc offset_range {registers} {
   set worst -1e9
   set total 0.0
-  dict for {inst offset} [port_register_offsets $registers $corner] {
-    set worst [expr {max($worst, $offset)}]
-    set total [expr {$total + $offset}]
+  foreach corner $::env(CORNERS) {
+    dict for {inst offset} [port_register_offsets $registers $corner] {
+      set worst [expr {max($worst, $offset)}]
+      set total [expr {$total + $offset}]
+    }
   }
   return [list $worst $total]
 }
 
-set late [late_offsets $port_registers SS $skew_target]
+set late [late_offsets $port_registers $skew_target]
 set clock_cells {}
 dict for {inst offset} $late {
   set net [[$inst findITerm CLK] getNet]
@@ -128,7 +134,7 @@ dict for {inst offset} $late {
 }
 set clock_swaps 0
 if {[dict size $late]} {
-  lassign [offset_range [dict keys $late] SS] skew_before current
+  lassign [offset_range [dict keys $late]] skew_before current
   lassign [worst_slacks] setup_floor hold_floor
   set setup_floor [expr {min($setup_floor, 0.0)}]
   set hold_floor [expr {min($hold_floor, 0.0)}]
@@ -139,7 +145,7 @@ if {[dict size $late]} {
       set faster [faster_master $master]
       if {$faster eq ""} continue
       $db_inst swapMaster $faster
-      lassign [offset_range [dict keys $late] SS] latest total
+      lassign [offset_range [dict keys $late]] latest total
       lassign [worst_slacks] setup hold
       if {$total >= $current || $setup < $setup_floor || $hold < $hold_floor} {
         $db_inst swapMaster $master
@@ -149,11 +155,11 @@ if {[dict size $late]} {
       incr clock_swaps
     }
   }
-  puts [format "ECO: %d port registers over %.1f ps late at SS, %d clock cells, %d Vt swaps, latest %.1f ps before, %.1f ps after" \
+  puts [format "ECO: %d port registers over %.1f ps late at SS or FF, %d clock cells, %d Vt swaps, latest %.1f ps before, %.1f ps after" \
     [dict size $late] $skew_target [dict size $clock_cells] $clock_swaps $skew_before \
-    [lindex [offset_range [dict keys $late] SS] 0]]
+    [lindex [offset_range [dict keys $late]] 0]]
 } else {
-  puts [format "ECO: no port register over %.1f ps late at SS" $skew_target]
+  puts [format "ECO: no port register over %.1f ps late at SS or FF" $skew_target]
 }
 
 # SLEW

@@ -1,12 +1,13 @@
 source flow/load.tcl
 source flow/opens.tcl
-load_design $level_dir/5_3_eco.odb
+load_design $level_dir/$::env(FINAL_SOURCE).odb
 
 # OPEN NETS
-# The ECO session edits the routed database, so its wires are traced again.
+# The ECO session and the metal edits change the routed database, so its
+# wires are traced again.
 set opens [check_routed_opens]
 if {[llength $opens]} {
-  error "[llength $opens] nets open in 5_3_eco.odb"
+  error "[llength $opens] nets open in $::env(FINAL_SOURCE).odb"
 }
 
 # FILL

@@ -97,3 +97,6 @@ GRT_HOLD_ESTIMATE := frozen
 # on M2 to M4, which held 81% of the wire, while M5 to M7 held 19% and M7
 # almost none; its first three passes took 2 h 23 min.
 ROUTING_ADJUSTMENT := M2 0.7 M3 0.55 M4 0.45 M5 0.25 M6 0.25 M7 0.25
+
+# METAL EDITS
+METAL_EDITS := flow/rop_metal.tcl

@@ -39,7 +39,7 @@ stamp = STAMP_SETTINGS='$(foreach name,$(1),$(name)=$($(name));)' flow/stamp.sh 
 openroad = openroad -no_init -no_splash -exit $(1) > $(LOGS)/$(2).log 2>&1 \
   || { tail -40 $(LOGS)/$(2).log; exit 1; }; grep -E '^[0-9A-Z_]+: ' $(LOGS)/$(2).log || true
 
-.PHONY: synth floorplan place cts grt route eco final abstract check FORCE
+.PHONY: synth floorplan place cts grt route eco metal final abstract check FORCE
 
 synth: $(LEVEL_DIR)/1_synth.v
 floorplan: $(LEVEL_DIR)/2_floorplan.odb
@@ -168,6 +168,22 @@ $(LEVEL_DIR)/5_3_eco.odb: $(LEVEL_DIR)/5_3_eco.sha | $(LOGS)
 	$(call openroad,flow/eco.tcl,5_3_eco)
 	grep -E '^ECO:' $(LOGS)/5_3_eco.log
 
+# METAL EDITS
+# Single routed wires edited by hand, for a marker that the detailed router
+# leaves and sign-off finds. A level without an edit list goes from its ECO
+# database straight to the final views. The corner spacing is the kit's
+# M2 and M3 rule, checked on the edited nets.
+METAL_EDITS ?=
+METAL_CORNER_SPACING ?= 20
+FINAL_SOURCE := $(if $(METAL_EDITS),5_4_metal,5_3_eco)
+metal: $(LEVEL_DIR)/$(FINAL_SOURCE).odb
+
+$(LEVEL_DIR)/5_4_metal.sha: $(LEVEL_DIR)/5_3_eco.odb FORCE
+	@$(call stamp,METAL_EDITS METAL_CORNER_SPACING,$(LEVEL_DIR)/5_3_eco.odb $(METAL_EDITS) flow/metal.tcl flow/opens.tcl flow/load.tcl)
+
+$(LEVEL_DIR)/5_4_metal.odb: $(LEVEL_DIR)/5_4_metal.sha | $(LOGS)
+	$(call openroad,flow/metal.tcl,5_4_metal)
+
 # FILL AND FINAL VIEWS
 # The hand-off views: database, DEF, netlist, SDC, SPEF and GDS, with a
 # partition's GDS merged into the top's.
@@ -175,8 +191,8 @@ FINAL_VIEWS := $(foreach ext,odb def v sdc spef gds png,$(LEVEL_DIR)/6_final.$(e
 BLOCK_GDS := $(foreach block,$(BLOCKS),$(BUILD)/$(block)/6_final.gds)
 FINAL_SETTINGS := FILL_CELLS SDC CORNERS RCX_RULES CELL_GDS BLOCK_GDS GDS_ALLOW_EMPTY
 $(LEVEL_DIR)/6_final.sha $(FINAL_VIEWS): private CORNERS := SS FF
-$(LEVEL_DIR)/6_final.sha: $(LEVEL_DIR)/5_3_eco.odb $(BLOCK_GDS) FORCE
-	@$(call stamp,$(FINAL_SETTINGS),$(LEVEL_DIR)/5_3_eco.odb $(BLOCK_GDS) flow/final.tcl flow/opens.tcl flow/gds.py flow/image.py flow/load.tcl $(SDC_FILES))
+$(LEVEL_DIR)/6_final.sha: $(LEVEL_DIR)/$(FINAL_SOURCE).odb $(BLOCK_GDS) FORCE
+	@$(call stamp,$(FINAL_SETTINGS),$(LEVEL_DIR)/$(FINAL_SOURCE).odb $(BLOCK_GDS) flow/final.tcl flow/opens.tcl flow/gds.py flow/image.py flow/load.tcl $(SDC_FILES))
 
 $(FINAL_VIEWS) &: $(LEVEL_DIR)/6_final.sha | $(LOGS)
 	$(call openroad,flow/final.tcl,6_final)

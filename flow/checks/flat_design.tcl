@@ -167,6 +167,35 @@ if {[setting IDEAL_CLOCKS 0]} {
 } else {
   set ::clock_tree_built 1
 }
+
+# PORT REFERENCE
+# Sign-off reads the partitions as macros at the top, so the top's budgets
+# count from the mean over the top's own registers. Here the partitions'
+# registers are seen too, and their deeper trees moved the mean 8 ps later
+# on T24. Each partition's clock is therefore held at 0 by case analysis
+# while the budgets are set, and freed before timing. A disabled arc was
+# tried first, but OpenSTA left the partitions unclocked after it was
+# enabled again.
+set clock_entries {}
+foreach instance $partitions {
+  set pin [sta::find_pin $instance/clk]
+  if {$pin eq "NULL" || [$pin net] eq "NULL"} {
+    error "no clock net at $instance/clk"
+  }
+  set pins [[$pin net] connected_pin_iterator]
+  while {[$pins has_next]} {
+    set load [$pins next]
+    if {![$load is_hierarchical] && [$load is_load] && [string first $instance/ [get_full_name $load]] == 0} {
+      lappend clock_entries $load
+    }
+  }
+  $pins finish
+}
+if {[llength $clock_entries] < [llength $partitions]} {
+  error "[llength $clock_entries] clock entry pins found in [llength $partitions] partitions"
+}
+set_case_analysis 0 $clock_entries
+
 set sdc constraints/$top.$mode.sdc
 set problems [complaints {read_sdc $sdc}]
 check sdc [expr {![llength $problems]}] "$sdc [lrange $problems 0 2]"
@@ -191,3 +220,7 @@ if {$mode eq "shift"} {
   set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks reg_clk]
   set_false_path -from [get_clocks reg_clk] -through [get_ports scan_en] -to [get_clocks clk]
 }
+foreach clock {clk reg_clk} {
+  puts "port reference of $clock: [get_full_name [lindex [at_mean_arrival $clock] end]]"
+}
+unset_case_analysis $clock_entries
