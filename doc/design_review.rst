@@ -74,7 +74,7 @@ verification note lists it as a miss.
      - high
      - Four 3 mW SRAMs make a partition about 1.6 W/mm2 before logic. With one feed point per bump, the top alone dropped about 2.7%.
      - IR limit split 0.5% partition and 2.0% top. Sign-off feeds the grid along the M9 straps under each pad. The M8/M9 mesh takes the widest straps the layers allow (2 um) over the whole L, at 6.25 um, with M7 straps at the same pitch.
-     - sign-off IR check at both levels, estimates from the SRAM power figures: partition 0.297% (run P18); top 1.29% on VDD and 1.50% on VSS at 221.0 mW on this grid (run T24)
+     - sign-off IR check at both levels, estimates from the SRAM power figures: partition 0.297% (run P18); top 1.29% on VDD and 1.50% on VSS at 221.0 mW on this grid (run T24b)
    * - R12
      - medium
      - A partition sized from synthesis area ends at 55 to 62% after scan, the clock tree, repair and hold buffers on 576 SRAM inputs.

@@ -516,12 +516,36 @@ the final stage. Each figure is from the last stage that the run reached.
      - 0
      - 0 router; sign-off DRC and routing checks 1 (M2 corner spacing)
      - 72,891
+   * - P18e
+     - pixel_pair
+     - P18's database; final stage redone, GDS and SPEF new only in their dates
+     - final views, sign-off PASS
+     - 30,347 synthesized
+     - 51.4%
+     - +6.9 sign-off
+     - 0
+     - +4.6 sign-off
+     - 0
+     - 0 router (sign-off DRC 0)
+     - 14,113
+   * - T24b
+     - rop
+     - as T24; net8089's step moved by the metal edit stage; ECO judging port registers at SS and FF (the same 67 swaps)
+     - final views, sign-off PASS
+     - 61,377 synthesized
+     - 50%
+     - +2.7 sign-off; flat run +2.7
+     - 0
+     - +0.2 sign-off (func at SS); flat run -4.1 (shift at FF)
+     - 0
+     - 0 router; sign-off DRC and routing checks 0
+     - 72,891
 
 Records: ``synthesis-blend-units.rst`` (cell counts and the number of blend
 units), ``placement-trial.rst`` (runs P1 to T4), ``first-full-pass.rst``
 (runs P3 to P6 and T5), ``top-clock-tree.rst`` (the top's clock
 structure, runs P7, T6 to T8), ``top-route.rst`` (runs P8, T9 and T9b),
 ``top-closure.rst`` (runs T9c, T10, P9 to P17 and T11 to T18) and
-``write-out-queue.rst`` (runs P18 and T19 to T24; a probe is a global route
+``write-out-queue.rst`` (runs P18, P18e and T19 to T24b; a probe is a global route
 of ten rounds with congestion allowed, on the placement, counting gcell
 overflows).

@@ -111,7 +111,7 @@ These paths had met hold at global route (+4.7 ps with 5 ps of margin), so
 routing moved them by 10 to 15 ps. The stage that would buffer them on the
 routed database is not available yet (see below), so T9 keeps these misses.
 T9 wrote its database, DEF, netlist, SPEF, SDC and GDS (its picture was
-``runs/rop_final.png`` at commit 068d44b; that file now shows run T24).
+``runs/rop_final.png`` at commit 068d44b; that file now shows run T24b).
 
 Partition run P8
 ----------------

@@ -318,3 +318,148 @@ The sign-off function checks on 6f799bc's RTL (``signoff run
 signoff/rop.toml --only lock,design,bench,mutants,coverage``) and the
 project's benches (``make latency bench-extra``) pass; their figures are in
 the verification note.
+
+Metal edit and the flat reference (T24b)
+----------------------------------------
+
+T24b is T24's routed database with one wire edited by hand, and the flat
+timing run takes its port reference from the top's own registers.
+
+**Metal edit.** The router placed net8089's step from the M2 track at
+y = 99.513 um down to the one at 99.405 um on the M3 track at x = 71.289
+um, next to the M3 track of net11382. The V2 landings of the two nets then
+meet corner to corner 19.7 nm apart, under the kit's 20 nm rule (M2.S.6,
+and ``CORNERSPACING 0.02`` in the technology LEF, which the router did not
+flag). A new stage between the ECO and the final views (``flow/metal.tcl``,
+``5_4_metal.odb``) applies a list of wire edits (``flow/rop_metal.tcl``).
+The step now sits four M3 tracks east, at x = 71.433 um, which is free::
+
+   METAL: net8089, 5 pieces out, 5 in, 252 before, 252 after
+   METAL: net8089, 7 shapes put in, checked against 2236 nets
+
+The stage stops when a piece to take out is not in the wire, when the net
+is left open, or when a shape put in comes closer to another net than the
+layer's spacing, or than 20 nm corner to corner. Each was seen to fail on
+an edit list in ``tests/cases/``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edit list
+     - Stage output
+   * - ``metal_corner.tcl`` (step one track east)
+     - ``net8089 is 19.7 nm from _07956_ on M2``, stopped
+   * - ``metal_open.tcl`` (step taken out)
+     - ``net8089 is open after the edit: 2 groups of pins``
+   * - ``metal_stale.tcl`` (a step that is not there)
+     - ``net8089 holds no piece M3 71.253 99.405 71.253 99.513``
+
+``signoff run signoff/rop.toml --only routing,drc -j 8`` on T24b's GDS
+(build/so_t24b_drc, 30 minutes) found no marker in either check. Both
+failed only on their pending rows, which are now removed.
+
+**Flat reference.** The flat run counted the port budgets from the mean of
+all 42,841 registers. Sign-off reads the partitions by their timing views
+and takes the mean over the top's own registers. On T24 the two differed by
+8 ps at SS, which cost the flat run 0.9 ps of setup on ``tex_fill_data[52]``.
+The flat check now holds the partitions' clock entry pins at 0 by case
+analysis while the SDC is read, and frees them before timing. Disabling the
+entry cells' arcs instead left the partitions' 25,976 registers unclocked
+after the arcs were enabled again, which the check's ``constrained`` item
+caught.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flat run, T24 views
+     - All registers
+     - Top registers
+   * - setup, func, SS
+     - -0.9 ps
+     - +2.7 ps (sign-off +2.66 ps)
+   * - hold, func, SS
+     - +0.2 ps
+     - +0.2 ps
+   * - hold, shift, FF
+     - passed
+     - -4.1 ps
+
+The new miss is one path, ``scan_in[29]`` through two buffers to the SI pin
+of ``u_texture.fill_data_pin[68]``, the first flop of core chain 29. Its
+clock comes through three delay buffers, and at FF the check sets its late
+arrival (356.4 ps) against the reference's early one. Sign-off times the
+same path at +1.6 ps. Both runs take the register nearest
+the mean as the reference, and they pick different ones:
+``u_walker.g_slot[1].beat0[151]`` at sign-off (early arrival 299.8 ps) and
+``u_texture.fill_data_pin[250]`` in the flat run (294.1 ps). The two
+buffers on the path are already at the slowest Vt. In a trial session the
+capture flop at RVT gave -0.9 ps, and its five clock cells at SLVT +1.6 ps;
+the ECO makes neither swap, since sign-off sees no miss. A delay cell needs
+new wiring and the whole-design route that goes with it, which was not run.
+The row ``flat_timing`` of the pending list keeps the miss.
+
+**ECO.** The port register step of the ECO now takes a register as late
+when it is over 37.5 ps after the mean at SS or at FF. On T24's database it
+found the same 64 registers and made the same 15 swaps, so T24b's ECO
+database is T24's.
+
+**Partition.** ``flow/final.tcl`` now reads the database named by the
+metal stage, so ``make`` redid the partition's final stage (P18e). Its
+database came out byte for byte as P18's, and its abstract and timing
+views as well; the GDS and SPEF differ only in their dates. The whole
+``signoff run signoff/pixel_pair.toml -j 3`` on the new GDS ended::
+
+   SIGNOFF PASS pixel_pair: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with P18's figures (setup +6.86 ps, hold +4.59 ps, 40.85 mW).
+
+Sign-off and own checks on T24b
+-------------------------------
+
+The whole ``signoff run signoff/rop.toml -j 12 --record`` (build/so_t24b,
+P18e's run for the levels check) took 80 minutes and ended::
+
+   SIGNOFF PASS rop: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its figures are those of T24, and the record check wrote the same 20
+figures to ``runs/signoff.csv``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - T24b
+   * - routing, DRC
+     - 0 router violations; 0 deck markers outside the stock-block rules
+   * - setup, func, SS
+     - +2.66 ps (``u_texture.u_tags.skid_valid`` to ``g_read[6].tag_q[3]``)
+   * - hold
+     - +0.20 ps func at SS, +2.66 ps func at FF, +1.58 ps shift at FF
+       (``scan_in[29]`` to ``u_texture.fill_data_pin[68]``)
+   * - port registers (clk)
+     - 31.4 ps at SS, 39.4 ps at TT, 46.3 ps at FF of the mean (limit 46.9 ps)
+   * - clock slew
+     - 35.4 ps at TT (limit 60 ps)
+   * - slew
+     - 318.4 ps at SS (limit 320 ps), 0 pins over
+   * - IR drop (estimate)
+     - 1.29% on VDD, 1.50% on VSS (top share 2.0%)
+   * - power (estimate)
+     - 221.0 mW, workload at 937.5 ps, TT
+   * - size
+     - 57,705 top cells, buffers and ties aside (at most 81,000)
+
+The project's own checks on T24b with P18e:
+
+* Layout targets pass: SLVT 6.5% of 85,111 cells, channels 9.936 um.
+* Scan shift passes through all 40 chains, and the four-state run passes
+  its 10 checks.
+* Port skew passes at SS and FF (worst u_part3 +44.1 ps at FF, limit
+  46.9 ps).
+* Flat timing passes 55 of its 56 items. The miss is ``hold_shift_FF worst
+  -4.1 ps`` on the scan input path described above. Setup reads +2.7 ps and
+  hold +0.2 ps in func at SS, as sign-off does, and the paths across the
+  partition ports keep at least 50.7 ps of setup and 20.6 ps of hold.
+
+Still open: the flat hold miss, which needs a delay cell on ``scan_in[29]``
+and so new wiring at the top.

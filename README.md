@@ -7,19 +7,19 @@ tiles in RGBA8 and D24S8 and is implemented on ASAP7 at 937.5 ps (1066.67 MHz) a
 an L-shaped top, `rop`, holding four copies of the hardened partition
 `pixel_pair` and 24 SRAMs in all.
 
-![rop, routed (run T24)](runs/rop_final.png)
+![rop, routed (run T24b)](runs/rop_final.png)
 
-The design is **not signed off**. The partition `pixel_pair` gives SIGNOFF
-PASS at 937.5 ps in its own sign-off run (run P18, rebuilt by `make` from
-synthesis on the constraints of commit ac9647d, and P18d, the same database
-judged again with the RTL and bench of 6f799bc). The top, run T24 on the RTL
-of 6f799bc and the flow of this commit, is routed and extracted. Its whole
-sign-off run gives `SIGNOFF FAIL rop: 27 passed; failed: routing, drc`, both
-on one M2 corner-to-corner spacing marker between two nets, and the
-project's flat timing run misses setup by 0.9 ps on one input path that
-sign-off's own slack check times at +7.0 ps (see `signoff/pending` and
-`runs/write-out-queue.rst`). Every other sign-off check and own check
-passes on T24. The partition's picture is `runs/pixel_pair_final.png`.
+The design is signed off at both levels. The partition `pixel_pair` gives
+`SIGNOFF PASS pixel_pair: 29 passed` at 937.5 ps (run P18e: P18's database,
+built by `make` from synthesis on the constraints of commit ac9647d, with
+its final views made again by the flow of commit b5710d9). The top gives
+`SIGNOFF PASS rop: 29 passed` (run T24b, on the RTL of commit 6f799bc and
+the flow of commit b5710d9). The project's own checks pass on T24b but for
+one item: the flat timing run misses hold in shift mode at FF by 4.1 ps on
+the scan input to the first flop of chain 29, a path that sign-off times at
++1.6 ps against its own reference register (see `signoff/pending` and
+`runs/write-out-queue.rst`). The partition's picture is
+`runs/pixel_pair_final.png`.
 
 ## Targets and results
 
@@ -31,13 +31,13 @@ sign-off run and the project's own checks.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Clock at SS, 0.63 V, 100 C | 937.5 ps, WNS >= 0 | pixel_pair +6.9 ps (sign-off slack check, P18); rop +2.7 ps (sign-off slack check, T24), flat run across the hierarchy -0.9 ps (own check, T24) | P18, T24 |
-| Hold at FF | no violation | pixel_pair +4.6 ps (sign-off slack check, P18); rop +2.7 ps at FF, +0.2 ps at SS (sign-off slack check, T24) | P18, T24 |
-| SLVT share | at most 32% of cells | pixel_pair 14.0% of 37,670 cells (own check, P18); rop 6.5% of 85,111 cells (own check, T24) | P18, T24 |
+| Clock at SS, 0.63 V, 100 C | 937.5 ps, WNS >= 0 | pixel_pair +6.9 ps (sign-off slack check, P18e); rop +2.7 ps (sign-off slack check, T24b), +2.7 ps in the flat run across the hierarchy (own check, T24b) | P18e, T24b |
+| Hold at FF | no violation | pixel_pair +4.6 ps (sign-off slack check, P18e); rop +2.7 ps func and +1.6 ps shift at FF, +0.2 ps at SS (sign-off slack check, T24b); flat run -4.1 ps shift at FF on one scan input path (own check, T24b, not met) | P18e, T24b |
+| SLVT share | at most 32% of cells | pixel_pair 14.0% of 37,670 cells (own check, P18); rop 6.5% of 85,111 cells (own check, T24b) | P18, T24b |
 | Partition utilization | 54% | 51.4% routed (own check; 118.80 um square outline, core fixed at 116.64 um) | P18 |
-| Channels between partitions | at most 10 um | 9.936 um (own check, T24) | T24 |
-| Static IR drop | 2.5% (0.5% partition, 2.0% top) | pixel_pair 0.297% (sign-off ir check, P18); rop 1.29% on VDD, 1.50% on VSS (sign-off ir check, T24); both estimates (3 mW and 2 mW SRAM figures) | P18, T24 |
-| Port registers | within 5% of the period of the mean | pixel_pair 26.1 ps (sign-off clocks check, P18); rop 46.3 ps at FF, 31.4 ps at SS (sign-off clocks check, T24); across the boundary within 41.7 ps (own check, T24) | P18, T24 |
+| Channels between partitions | at most 10 um | 9.936 um (own check, T24b) | T24b |
+| Static IR drop | 2.5% (0.5% partition, 2.0% top) | pixel_pair 0.297% (sign-off ir check, P18e); rop 1.29% on VDD, 1.50% on VSS (sign-off ir check, T24b); both estimates (3 mW and 2 mW SRAM figures) | P18e, T24b |
+| Port registers | within 5% of the period of the mean | pixel_pair 26.1 ps (sign-off clocks check, P18e); rop 46.3 ps at FF, 31.4 ps at SS (sign-off clocks check, T24b); across the boundary within 44.1 ps (own check, T24b) | P18e, T24b |
 | Cells | about 112,000 | 182,765 synthesized kit cells (4 x 30,347 + 61,377) | synthesis of P18 and T20 |
 | SRAMs | 24 | 24 (16 tile buffers, 8 texture banks) | synthesis of T20 |
 | Opaque fill | 8 pixels per clock | 8.000 | workload run |
@@ -52,12 +52,12 @@ sign-off run and the project's own checks.
 | Coverage | 90% of lines and branches | 100% lines, 99.2% branches | function check, in CI |
 | ECO | no banned cell, at most 6% changed | not started | |
 
-`signoff/pending` lists what is open: the M2 corner-spacing marker
-(`rop:routing`, `rop:drc`) and the flat setup miss (`flat_timing`). The
-top's size and the blended-fill goal pass under the limits as now locked
-(57,705 top cells against at most 81,000; blended fill at least four pixels
-per clock). The total cell count is 1.6 times the specification's
-figure.
+`signoff/pending` lists what is open: the flat hold miss (`flat_timing`).
+Its two buffers are already at the slowest Vt, so a delay cell, with new
+wiring at the top, is needed. The top's size and the blended-fill goal pass
+under the limits as now locked (57,705 top cells against at most 81,000;
+blended fill at least four pixels per clock). The total cell count is 1.6
+times the specification's figure.
 
 The function figures come from the sign-off function checks and the
 project's benches on the RTL of commit 6f799bc.
@@ -112,16 +112,18 @@ first new wiring where a Vt swap cannot help, that is clock leaf buffers
 moved to their registers and buffers beside registers for far loads, with
 the design routed again, then Vt swaps with extracted parasitics, faster
 ones for setup found with the slow corner alone as sign-off times it, for
-late port registers and for slew, slower ones for hold) and the final views (`final`: fill, DEF, netlist, SDC, SPEF,
-GDS and a picture), each a target at either level (`pixel_pair-cts`,
-`rop-final` and so on). `build/` holds every result and
+late port registers and for slew, slower ones for hold), the metal edits
+(`metal`: single routed wires changed by hand from a list per level, for a
+marker that the router leaves; the top's list is `flow/rop_metal.tcl`) and
+the final views (`final`: fill, DEF, netlist, SDC, SPEF, GDS and a picture),
+each a target at either level (`pixel_pair-cts`, `rop-final` and so on). `build/` holds every result and
 is not committed. Each stage writes a database and is redone only when the
 content of its inputs changes. The router runs at a fixed thread count
 (`THREADS`, 4 unless given), and a run repeats exactly only at the same count.
 The detailed route and ECO stages keep the count in their stamps, so they
 are redone when it changes. T24 ran at 8 threads to placement, 10 for the
-tree and global route and 14 from detailed route on, and P18 at 12 from the
-tree on. The partition's placement differs between runs in the orientation
+tree and global route and 14 from detailed route on (T24b is T24 from its
+ECO on, at 14), and P18 at 12 from the tree on. The partition's placement differs between runs in the orientation
 of one flop (see `runs/write-out-queue.rst`).
 
 ## Test
@@ -130,8 +132,8 @@ The test command is `make ci`. It runs `signoff run signoff/rop.toml --only
 lock,design,bench,mutants,coverage`, the span latency bench, the three directed
 bench runs, the partition through placement with the floorplan check, and
 `signoff run --early` on both levels, and ends with a count of passed and
-failed steps. It took 25 minutes in a fresh clone of bde7b2f while other
-runs shared it.
+failed steps. It took 9 minutes in a fresh clone of b5710d9, with an empty
+HOME, while a sign-off run shared the machine.
 
 `make signoff` runs outside CI. It builds both levels from a clean checkout to
 GDS, runs `signoff run` on each level and then the project's own checks: the
