@@ -340,7 +340,8 @@ The step now sits four M3 tracks east, at x = 71.433 um, which is free::
 The stage stops when a piece to take out is not in the wire, when the net
 is left open, or when a shape put in comes closer to another net than the
 layer's spacing, or than 20 nm corner to corner. Each was seen to fail on
-an edit list in ``tests/cases/``:
+an edit list in ``tests/cases/``, with ``flow/metal.tcl`` run on T24's ECO
+database and ``METAL_EDITS`` naming the list:
 
 .. list-table::
    :header-rows: 1
