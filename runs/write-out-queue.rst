@@ -355,6 +355,12 @@ database and ``METAL_EDITS`` naming the list:
    * - ``metal_stale.tcl`` (a step that is not there)
      - ``net8089 holds no piece M3 71.253 99.405 71.253 99.513``
 
+The stage's own check is narrower than the kit's rules. It compares the new
+shapes only with nets whose pins lie within 10 um of them, so a wire that
+strays farther from its pins is not seen, and it has no end-of-line rule
+(the LEF's 31 nm end to end). Sign-off's routing and DRC checks judge the
+result.
+
 ``signoff run signoff/rop.toml --only routing,drc -j 8`` on T24b's GDS
 (build/so_t24b_drc, 30 minutes) found no marker in either check. Both
 failed only on their pending rows, which are now removed.
