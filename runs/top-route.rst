@@ -4,7 +4,7 @@ First routed top
 Run T9 takes the top through routing for the first time. It uses the RTL of
 8beb247, the flow of 41c23af and the views of partition run P7, copied into
 its own build folder, so the partition that the top reads is the one that
-signed off. It ran at 12 threads. Run P8 repeats the partition from its
+gave SIGNOFF PASS. It ran at 12 threads. Run P8 repeats the partition from its
 clock tree on the same flow, because the port register step that the
 partition also runs has changed since P7.
 
@@ -148,9 +148,9 @@ The views agree within 0.4 ps, so the top's balance does not depend on
 which of the two it reads. T9 reads P7's, which has its own sign-off run.
 P8 was not put through ``signoff``.
 
-The partition that T9 reads was signed off again on the frozen RTL, since
-the sign-off levels check wants the partition's run on the same GDS and RTL
-as the top's. The whole run on P7's files (``signoff run
+The partition that T9 reads was put through the sign-off command again on
+the frozen RTL, since the sign-off levels check wants the partition's run on
+the same GDS and RTL as the top's. The whole run on P7's files (``signoff run
 signoff/pixel_pair.toml -D build=...`` on T9's copy) ends
 ``SIGNOFF PASS pixel_pair: 28 passed``, with setup +19.0 ps and hold
 +0.6 ps, in 27 minutes.

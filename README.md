@@ -9,16 +9,13 @@ an L-shaped top, `rop`, holding four copies of the hardened partition
 
 ![rop, routed (run T24b)](runs/rop_final.png)
 
-The design is signed off at both levels. The partition `pixel_pair` gives
-`SIGNOFF PASS pixel_pair: 29 passed` at 937.5 ps (run P18e: P18's database,
-built by `make` from synthesis on the constraints of commit ac9647d, with
-its final views made again by the flow of commit b5710d9). The top gives
-`SIGNOFF PASS rop: 29 passed` (run T24b, on the RTL of commit 6f799bc and
-the flow of commit b5710d9). The project's own checks pass on T24b but for
-one item: the flat timing run misses hold in shift mode at FF by 4.1 ps on
-the scan input to the first flop of chain 29, a path that sign-off times at
-+1.6 ps against its own reference register (see `signoff/pending` and
-`runs/write-out-queue.rst`). The partition's picture is
+The design is not signed off. Both levels give SIGNOFF PASS at 937.5 ps:
+`pixel_pair` with 29 passed (run P18e) and `rop` with 29 passed (run T24b).
+Of the project's own checks, the flat timing run across the hierarchy misses
+hold in shift mode at FF by 4.1 ps on one scan input path, `scan_in[29]` to
+`u_texture.fill_data_pin[68]/SI`, the first flop of chain 29; `signoff/pending`
+lists it. Both runs were built stage by stage (see `runs/table.rst`), not by
+one `make signoff` run from a clean checkout. The partition's picture is
 `runs/pixel_pair_final.png`.
 
 ## Targets and results
@@ -92,8 +89,9 @@ failing test, and is recorded in `runs/` with it.
 
 The tools are those of the machine image: Verilator, Yosys (with `read_slang`),
 OpenROAD and the ASAP7 platform under `$FLOW_HOME`. The project's sign-off tool
-is the installed `signoff` command; only its `SIGNOFF PASS` counts as signed
-off.
+is the installed `signoff` command. The design counts as signed off when one
+`make signoff` run gives `SIGNOFF PASS` at every level and every one of the
+project's own checks passes.
 
 ```
 make                 # both levels to GDS (make final)
